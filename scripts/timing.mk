@@ -84,6 +84,13 @@ check-layout-engine:
 check-layout-top:
 	$(call run_check,$(CHECKS_OUT)/top/layout,scripts/check_layout $(CHECK_TOP_DATABASE) $(CHECK_TOP_REPORT))
 
+# Guides of the globally routed top against each net's pin box
+CHECK_TOP_GUIDES ?= $(CHECKS_BUILD)/monetite_bp/8_grt.odb
+
+.PHONY: check-guide-detours-top
+check-guide-detours-top:
+	$(call run_check,$(CHECKS_OUT)/top/guide-detours,scripts/guide_detours $(CHECK_TOP_GUIDES))
+
 # ------------------------------------------------------------------------------
 # Fault runners
 # ------------------------------------------------------------------------------
@@ -94,6 +101,7 @@ CHECK_FAULT_TOP_DATABASE    ?= $(CHECK_TOP_DATABASE)
 CHECK_FAULT_TRUNKS_DATABASE ?= $(CHECK_TOP_DATABASE)
 
 .PHONY: check-flat-timing-faults check-clock-slew-faults check-clock-trunks-faults check-layout-faults
+.PHONY: check-guide-detours-faults
 check-flat-timing-faults:
 	$(call run_check,$(CHECKS_OUT)/faults/flat-timing,tests/flat_timing/run bp_view_engine \
 	  $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_SPEF) $(CHECKS_OUT)/faults/flat-timing)
@@ -110,7 +118,13 @@ check-layout-faults:
 	$(call run_check,$(CHECKS_OUT)/faults/layout,tests/check_layout/run \
 	  $(CHECK_FAULT_TOP_DATABASE) $(CHECK_ENGINE_DATABASE) $(CHECKS_OUT)/faults/layout)
 
+check-guide-detours-faults:
+	$(call run_check,$(CHECKS_OUT)/faults/guide-detours,tests/guide_detours/run \
+	  $(CHECK_TOP_GUIDES) $(CHECKS_OUT)/faults/guide-detours)
+
 .PHONY: check-timing-engine check-timing-top check-timing-faults
 check-timing-engine: check-flat-timing-engine check-clock-slew-engine check-clock-trunks-engine check-layout-engine
-check-timing-top: check-flat-timing-top check-clock-slew-top check-clock-trunks-top check-layout-top
-check-timing-faults: check-flat-timing-faults check-clock-slew-faults check-clock-trunks-faults check-layout-faults
+check-timing-top: check-flat-timing-top check-clock-slew-top check-clock-trunks-top check-layout-top \
+  check-guide-detours-top
+check-timing-faults: check-flat-timing-faults check-clock-slew-faults check-clock-trunks-faults check-layout-faults \
+  check-guide-detours-faults
