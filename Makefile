@@ -244,20 +244,55 @@ top-pdn:          $(BUILD)/$(TOP)/3_pdn.odb
 top-gpl:          $(BUILD)/$(TOP)/4_gpl.odb
 top-place:        $(BUILD)/$(TOP)/5_place.odb
 
-# Hand-off views of the block: abstract, timing views by corner, netlist,
-# GDS and extracted parasitics, gathered in one folder
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels: abstract, timing views by corner, netlist,
+# GDS, parasitics of each extraction corner and a stand-alone SDC for each
+# mode, gathered in one folder
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_LOGS  := $(HANDOFF)_logs
+HANDOFF_MODES := func shift bist
 
-.PHONY: top-views handoff
+# $(call handoff_sdc,level,mode): written from the routed database, then
+# read alone against the netlist and views handed off
+define handoff_sdc
+	@echo "openroad $(1) sdc $(2)"
+	@FLOW_DIR=$(FLOW) DESIGN=$(1) RESULTS=$(BUILD)/$(1) REPORTS=$(HANDOFF_LOGS) \
+	  THREADS=$(THREADS) BLOCK_LIBS="$($(1)_BLOCK_LIBS)" MODE=$(2) OUTPUT=$(HANDOFF)/$(1)_$(2).sdc \
+	  openroad -no_init -exit $(FLOW)/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; echo "$(1) sdc $(2) failed"; exit 1; }
+	@grep '^HANDOFF ' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+	@scripts/check_handoff_sdc $(HANDOFF)/$(1)_$(2).sdc $(HANDOFF)/$(1).v $(1) \
+	  $(foreach lib,$($(1)_BLOCK_LIBS),$(HANDOFF)/$(notdir $(lib))) \
+	  > $(HANDOFF_LOGS)/check_$(1)_$(2).log \
+	  || { grep -E '^FAIL' $(HANDOFF_LOGS)/check_$(1)_$(2).log; echo "$(1) sdc $(2) check failed"; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/check_$(1)_$(2).log
+
+endef
+
+# $(call handoff_level,level); the flow extracts at nominal (typ) and
+# scales the capacitance for slow and fast
+define handoff_level
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1).v
+	cp $(BUILD)/$(1)/final_slow.spef $(HANDOFF)/$(1)_slow.spef
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)_typ.spef
+	cp $(BUILD)/$(1)/final_fast.spef $(HANDOFF)/$(1)_fast.spef
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
+endef
+
+.PHONY: top-views handoff handoff-files
 top-views: $(TOP_LEF) $(TOP_VIEWS)
 
-handoff: $(TOP_LEF) $(TOP_VIEWS) $(BUILD)/$(TOP)/final.gds
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP_LEF) $(TOP_VIEWS) $(HANDOFF)/
-	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/$(TOP)/final.v $(HANDOFF)/$(TOP).v
-	$(foreach corner,slow fast,cp $(BUILD)/$(TOP)/final_$(corner).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
-	cp $(BUILD)/$(ENGINE)/final.v $(HANDOFF)/$(ENGINE).v
+handoff: $(ENGINE_LEF) $(ENGINE_VIEWS) $(BUILD)/$(ENGINE)/final.gds \
+  $(TOP_LEF) $(TOP_VIEWS) $(BUILD)/$(TOP)/final.gds
+	@$(MAKE) --no-print-directory handoff-files
+
+# Gathers the views of levels already built. It has no prerequisites, so it
+# never starts the flow, and a view that is missing fails it.
+handoff-files:
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(call handoff_level,$(ENGINE))
+	$(call handoff_level,$(TOP))
 	cd $(HANDOFF) && md5sum * > MD5SUMS
 
 .PHONY: top-cts top-repair top-grt top-fill top-route top-eco top-final
