@@ -9,7 +9,11 @@ The plan was reviewed before design work, against the requirements alone, by wor
 concrete cases through it and recomputing its budgets. Every fault shown is listed below
 with its failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. The refined clock-domain and reset design was reviewed the same way,
-which added cases R5.1 to R5.5. The table is kept up to date as tests and runs land.
+which added cases R5.1 to R5.5. The routed first top showed cases R3.1 to R3.5, and the
+redesigned top floorplan, with the as-built engine port geo_center, the delay-line
+completion buffer and the engine ports without relay registers, was reviewed against
+the requirements and the specification alone, which added cases R6.1 to R6.10. The
+table is kept up to date as tests and runs land.
 Bench runs are named as the testbench names them, and "run pending" marks a covering run
 that does not exist yet.
 
@@ -181,3 +185,120 @@ The findings are listed below.
        has refilled (3 cycles after the release) and has then seen start low. Only a
        later rising edge starts a run.
      - bench run mbist
+   * - R3.1
+     - On the first routed top the buses of u_ve1, u_ve2 and u_ve3, the image-memory
+       streams, the accumulator's 40 entries, the sequencer and the register channel's
+       nets all met at the hub's foot, whose rows were about 63% full. Global route
+       reached 0 overflow only by detours of up to 4 mm, and setup missed by 3.621 ns.
+     - high
+     - The accumulator moved into a 460 um spine beside its ports and u_ve2's and
+       u_ve3's contribution ports. Each cut's nets and tracks are counted in the
+       specification (section 7.4), and no cut is used above 62%.
+     - run pending (runs/2026-12-25_top_redesign.rst)
+   * - R3.2
+     - Above its 200 um foot the spine was a 120 um channel between u_ve2 and u_ve3
+       that took no cells, three times the 40 um allowed for a plain channel, and the
+       layout check measured only the gap between u_ve1 and u_ve0.
+     - high
+     - The spine holds rows over its whole length. The layout check measures every
+       gap between two engines and fails a plain section over 40 um wide. It fails
+       the first top's spine (a plain section 120 um wide over 575.66 um).
+     - own check check_layout and its fault cases plain_section_spine,
+       plain_section_register_channel and wide_channel
+   * - R3.3
+     - A band of about 260 um above u_ve0 (about 337,000 um2) was left empty to make
+       the hub taller.
+     - medium
+     - The die is as tall as the west leg needs (2,457.00 um) and the area went into
+       the spine's width.
+     - floorplan stage outline report; run pending
+   * - R3.4
+     - The top's IR drop (0.193%) and current density (135% at one Metal1 pin) were
+       taken with the grid fed over every TopMetal2 strap, while the specification
+       feeds each rail at five taps on the south and west edges.
+     - high
+     - The five taps are the only sources of the sign-off IR analysis, and the grid is
+       designed for the current that they carry.
+     - run pending
+   * - R3.5
+     - The completion buffer's 40 gated entry clocks took 484 tree buffers and gave the
+       slow-corner hold miss (-1.121 ns) and the typical clock slew (352 ps); the read
+       mux gave the setup miss.
+     - high
+     - Judged on the redesigned floorplan at the tree and at global route before any
+       change to the entries' placement or to the RTL.
+     - run pending
+   * - R6.1
+     - The outline used by the top (1,264.80 x 752.22 um) is not derived in the
+       specification, and on its first-cut figures the engine would be 55.5 to 59.7%
+       full.
+     - high
+     - No change to the engine. The specification now states that the outline was
+       resized from the engine's runs and measures 52.92% on the routed engine.
+     - engine sign-off run, utilisation_pct 52.92 (runs/2026-12-25_engine_signoff.rst)
+   * - R6.2
+     - A 400 um spine was 70% full with the accumulator after tree and repair, above
+       the placement density of 0.62 at which cells spill into the hub's foot.
+     - high
+     - The spine is 460 um wide (61%). Dropping the delay line was not taken, because
+       the RTL is frozen and the bench covers it.
+     - run pending
+   * - R6.3
+     - The strip's foot was counted without the 34 view-stream pins of the notch's
+       vertical edge, with 192 engine pins instead of 193 and with a TopMetal1 pitch of
+       2.28 um instead of 3.28, and came to about 77% instead of 63%.
+     - medium
+     - The strip is 110 um wide (62% with every net counted).
+     - run pending
+   * - R6.4
+     - The track table deducted Metal5 straps only over the SRAMs while the power
+       section listed Metal5 straps in every top area, and the register channel's
+       mouth left out 26 scan and test nets.
+     - low
+     - The power section lists the grid that the flow builds (no Metal5 straps outside
+       the SRAMs). The mouth counts 286 nets (62%).
+     - run pending
+   * - R6.5
+     - At N = 32 a pass is exactly as long as the next view load, which starts only
+       after the last pixel of the pass before has passed the SRAM read stage, so each
+       later pass waits about 15 to 25 cycles.
+     - medium
+     - Documented (specification, section 3.1). The bound N >= 32 stays, because the
+       specification sets it and the wait costs about 2% at that size only.
+     - bench run sizes (N = 32, one pass); the wait of later passes is not measured
+   * - R6.6
+     - geo_center is called static while a job runs, but the plan did not say what
+       enforces it or when a job ends.
+     - medium
+     - Every config register access gets ERROR from an accepted START until the last
+       pixel of the job has left px (Interface Specification, section 5.3); the
+       specification now says so in section 2.3.
+     - bench runs registers and meetings (DR-04)
+   * - R6.7
+     - The skew between the top's and the engine's trees was taken as 0.5 ns, while the
+       engine's registers arrive 3.99 to 4.36 ns after the clk port against the top's
+       4.41 ns and 5% OCV adds about 0.3 ns.
+     - medium
+     - The budget of section 8.2 takes 0.75 ns of skew and still leaves the top about
+       1 ns of its 4.30 ns. No relay register is added.
+     - flat timing own check; run pending
+   * - R6.8
+     - With one point per tap and TopMetal2 straps only horizontal over the engines,
+       the hub, register channel and strip draw their current through engine grids or
+       a narrow TopMetal1 column in the spine.
+     - medium
+     - The grid is redesigned for the five-tap feed (R3.4).
+     - run pending
+   * - R6.9
+     - The clock-tree figures came from the first L, and the trunk to u_ve0 now runs
+       about 2 mm through the strip.
+     - medium
+     - The figures are measured again on the redesigned top.
+     - run pending
+   * - R6.10
+     - The 4-place pixel FIFO is reused exactly every 4 cycles at full rate, so one
+       more register in its loop lowers the rate to 0.8 pixels per cycle.
+     - low
+     - No change. The specification states the exact depth, and the workload run
+       measures the rate.
+     - bench run workload, FIGURE workload_cycles 32,794

@@ -16,7 +16,7 @@ the first synthesis, and figures not yet measured are marked "to be measured".
 2. Outline
 ==========
 
-The block is an L of 2,689.92 x 2,698.92 um. Its northeast quarter is the notch, left to the
+The block is an L of 3,029.76 x 2,457.00 um. Its northeast quarter is the notch, left to the
 filter engine. The corners of the outline are listed below, counterclockwise from the
 origin.
 
@@ -24,11 +24,11 @@ origin.
 Corner  Position (um)
 ======  =================
 1       (0, 0)
-2       (2,689.92, 0)
-3       (2,689.92, 1,349.46)
-4       (1,374.72, 1,349.46), the inner corner
-5       (1,374.72, 2,698.92)
-6       (0, 2,698.92)
+2       (3,029.76, 0)
+3       (3,029.76, 1,228.50)
+4       (1,394.88, 1,228.50), the inner corner
+5       (1,394.88, 2,457.00)
+6       (0, 2,457.00)
 ======  =================
 
 The block uses every layer from Metal1 to TopMetal2 over its whole outline, and its
@@ -55,11 +55,11 @@ the block's LEF.
      - from the inner corner outward, about 85 um along each edge
    * - ps_*, px_*, clk, rst_n
      - south
-     - x 1,320 to 1,440
+     - x 1,284.80 to 1,744.80 (the spine)
    * - ahb_*, hclk, hresetn, irq, tck, trst_n, tap_*, test_mode, scan_en, scan_in,
        scan_out
      - west
-     - y 740 to 925, the register channel's mouth
+     - about 180 um centred on the register channel's mouth (y 832)
 
 Pins on the south edge and on the horizontal edge of the notch use Metal2. Pins on the
 west edge and on the vertical edge of the notch use Metal3. The
@@ -71,28 +71,33 @@ so that its 2.9 ns budget holds.
 =========
 
 The block has two rails, VDD and VSS, at 1.20 V nominal. Each rail has five taps, which
-join the chip's TopMetal2 grid on the south and west edges. The taps are listed below.
-VDD and VSS taps lie side by side at each place.
+join the chip's TopMetal2 grid on the south and west edges. Each tap is a TopMetal2 pin
+and the level has no other supply pins. VDD and VSS taps lie side by side at each place.
+The taps are listed below for the present outline (die 3,029.76 x 2,457.00 um).
 
-=====  ====  ===============  ====================
-Tap    Edge  Place            Centre (um)
-=====  ====  ===============  ====================
-1      S     under u_ve2      x 670
-2      S     at the spine     x 1,380
-3      S     under u_ve3      x 2,090
-4      W     at u_ve1         y 1,295
-5      W     at u_ve0         y 2,105
-=====  ====  ===============  ====================
+=====  ====  ============  ====  ==================================
+Tap    Edge  Place         Rail  Pin (um)
+=====  ====  ============  ====  ==================================
+1      S     under u_ve2   VDD   (658.30, 0.00) to (699.30, 17.50)
+1      S     under u_ve2   VSS   (718.30, 0.00) to (759.30, 17.50)
+2      S     at the spine  VDD   (1,472.30, 0.00) to (1,512.30, 17.50)
+2      S     at the spine  VSS   (1,517.30, 0.00) to (1,557.30, 17.50)
+3      S     under u_ve3   VDD   (2,330.30, 0.00) to (2,371.30, 17.50)
+3      S     under u_ve3   VSS   (2,390.30, 0.00) to (2,431.30, 17.50)
+4      W     at u_ve1      VDD   (0.00, 1,232.50) to (39.30, 1,257.50)
+4      W     at u_ve1      VSS   (0.00, 1,282.50) to (39.30, 1,307.50)
+5      W     at u_ve0      VDD   (0.00, 2,032.50) to (39.30, 2,057.50)
+5      W     at u_ve0      VSS   (0.00, 2,082.50) to (39.30, 2,107.50)
+=====  ====  ============  ====  ==================================
 
-Each tap is a TopMetal2 pin. Its width is set so that the tap carries its share of the
-current at 1.25 times peak power within 60% of the technology LEF's DC limit for
-TopMetal2 (9.6 mA/um). The chip's TopMetal2 lines that meet a tap and are wider than 5
-um keep 5 um to any line that runs beside them for more than 50 um, as rule TM2.bR of
-the PDK requires.
+Each tap carries about one fifth of the block's current, at most 45.9 mA at 1.25 times
+peak power. A pin 40 um wide on the south edge or 25 um on the west edge carries that
+within 60% of the technology LEF's DC limit for TopMetal2 (9.6 mA/um). The chip's
+TopMetal2 lines that meet a tap and are wider than 5 um keep 5 um to any line that runs
+beside them for more than 50 um, as rule TM2.bR of the PDK requires.
 
 The static IR drop of the block is at most 2% per rail at 1.25 times peak power, counted
-from its taps. The drop in the chip's grid up to the taps is outside that figure. Peak
-power is to be measured.
+from its taps. The drop in the chip's grid up to the taps is outside that figure.
 
 
 5. Clocks

@@ -154,7 +154,9 @@ RECIP_WIDTH, S = R/2 - 1 (integer division), G = S + 2 and F = R - 8::
     sts_range = not u_ok
 
 The addresses may take any value when valid is 0, because the contribution is then 0.
-S_CENTER reaches each engine on its geo_center port and stays static while a job runs.
+S_CENTER reaches each engine on its geo_center port and stays static while a job runs,
+because every access to a config register gets ERROR from an accepted START until the
+last pixel of the job has left px (Monetite-BP Interface Specification, section 5.3).
 The engine takes sc from bits [31:30-R] of it and adds sc after the division by u, into
 the product P at weight 2^(R-1), which gives exactly s_rel + sc.
 
@@ -252,6 +254,12 @@ row is at least 32 cycles long, so the writes always fit, and rows and passes fo
 other without a gap. The slot parity and the row-start flag travel with each pixel, so
 the first pixel of pass p+1 can follow the last pixel of pass p in the next cycle.
 
+At N = 32 a pass lasts exactly the 1,024 cycles of a view load. Because a slot is
+written only after the last pixel of the pass before has passed every engine's SRAM read
+stage (section 4.3), the load of pass p+1 ends some 15 to 25 cycles after pass p, and
+each later pass waits that long for its views. From N = 33 the load ends within the
+pass, and passes follow each other without a gap.
+
 The sequencer computes the set-up of the next pass (du, du_row, u_row0, dt, dt_row and
 t_row0 of section 2.2 for each of its four views) while the current pass runs, and the
 set-up of pass 0 right after START. It reads
@@ -332,6 +340,11 @@ can be reserved again 27 cycles after it was reserved, and 40 entries sustain on
 per cycle with margin. Because every issued pixel already owns an entry, px_tready can
 be held low for any time without losing a pixel. ps_tready then falls until entries are
 free again.
+
+Each place of the pixel FIFO is used again 4 cycles after it was filled, so 4 places are
+exactly what one pixel per cycle needs, with no margin. The workload run shows that rate
+(32,794 cycles for 32,768 pixels, section 3.2). A further register in the read-out or
+free-count loop would lower it to 0.8 pixels per cycle.
 
 
 4. Memories
@@ -572,6 +585,12 @@ by side with 40 um between them take 873.28 um, and the ray stepper, reciprocal,
 coordinate and weight need a column of about 420 um. The height holds two SRAM rows
 (237.56 um) and a band of about 510 um between them for the back end of the pipeline.
 
+The outline was then resized from the engine's own runs, because the first synthesis
+counted 17,951 cells against the 16,000 estimated and the cells per um2 differ from the
+estimate. The routed engine is 1,264.80 x 752.22 um (951,408 um2) at 52.92% utilization
+as the sign-off figure counts it, in the engine's signed-off run. The east column is
+391.52 um wide and holds the front end at the placement density.
+
 7.2 View engine arrangement
 ---------------------------
 
@@ -609,77 +628,51 @@ SRAMs block Metal1 to Metal4, so signals cross them only on Metal5, between the 
 7.3 Top level
 -------------
 
-The top is an L of 2,760 x 2,510 um, with its northeast quarter (x from 1,380, y from
-1,255) given to the filter engine. Its width is 20 + 1,300 + 120 + 1,300 + 20 um (edge
-margin, u_ve2, spine, u_ve3, edge margin). Its height is 20 + 770 + 120 + 770 + 40 + 770
-+ 20 um (edge margin, u_ve2, register channel, u_ve1, plain channel, u_ve0, edge
-margin). The engines are placed as listed below.
+The top is an L of 3,029.76 x 2,457.00 um, with its northeast quarter (x from 1,394.88,
+y from 1,228.50) given to the filter engine. Its width is 20 + 1,264.80 + 460 + 1,264.80
++ 20 um (edge margin, u_ve2, spine, u_ve3, edge margin), rounded to the site. Its
+height is 20 + 752.22 + 120 + 752.22 + 40 + 752.22 + 20 um (edge margin, u_ve2, register
+channel, u_ve1, plain channel, u_ve0, edge margin), and the notch's lower edge is the
+die's middle. The floorplan script derives every figure from the engine's outline. The
+engines are placed as listed below.
 
-========  ==============  ===========  =====================================
-Instance  Origin (um)     Orientation  Engine ports face
-========  ==============  ===========  =====================================
-u_ve2     (20, 20)        MX           spine, at the engine's NE corner
-u_ve1     (20, 910)       R0           hub, at the engine's SE corner
-u_ve0     (20, 1,720)     R0           strip, at the engine's SE corner
-u_ve3     (1,440, 20)     R180         spine, at the engine's NW corner
-========  ==============  ===========  =====================================
+========  ================  ===========  =====================================
+Instance  Origin (um)       Orientation  Engine ports face
+========  ================  ===========  =====================================
+u_ve2     (20, 20)          MX           spine, at the engine's NE corner
+u_ve1     (20, 892.22)      R0           hub, at the engine's SE corner
+u_ve0     (20, 1,684.44)    R0           strip, at the engine's SE corner
+u_ve3     (1,744.80, 20)    R180         spine, at the engine's NW corner
+========  ================  ===========  =====================================
 
-The logic of the top lies in four regions, listed below. Engines keep 20 um to the edge
-and to the hub.
+The logic of the top lies in four areas, listed below. Engines keep 20 um to the edge
+and to the hub. Rows exist only in these areas, so no fence is needed, and the placer
+is free to move a unit's cells across an area boundary.
 
-================  ================  ================  =========================================
-Region            x (um)            y (um)            Contents
-================  ================  ================  =========================================
-Hub               1,340 to 2,760    810 to 1,255      loader at the inner corner, sequencer and
-                                                      its two SRAMs along the notch edge,
-                                                      completion buffer, five-input sum, BIST
-                                                      control
-Strip             1,340 to 1,380    1,255 to 2,510    view-stream pins on the inner vertical
-                                                      edge, clk branch to u_ve0
-Spine             1,320 to 1,440    0 to 810          ps and px port registers, clock root,
-                                                      ps, px, clk and rst_n pins
-Register channel  0 to 1,320        790 to 910        AHB-Lite front end, bridge, register
-                                                      file, TAP
-Plain channel     0 to 1,320        1,680 to 1,720    routing only, 40 um (the limit)
-================  ================  ================  =========================================
+================  ====================  ====================  ====================================
+Area              x (um)                y (um)                Contents
+================  ====================  ====================  ====================================
+Spine             1,284.80 to 1,744.80  0 to 792.22           accumulator (ps and px port
+                                                              registers, delay line, completion
+                                                              buffer, sum, pixel FIFO), clock root,
+                                                              ps, px, clk and rst_n pins
+Hub               1,304.80 to 3,029.76  792.22 to 1,228.50    loader at the inner corner,
+                                                              sequencer and its two SRAMs along the
+                                                              notch edge, BIST control
+Strip             1,284.80 to 1,394.88  1,228.50 to 2,457.00  view-stream pins on the inner
+                                                              vertical edge, cells in front of
+                                                              u_ve0's ports only
+Register channel  0 to 1,284.80         772.22 to 892.22      AHB-Lite front end, bridge,
+                                                              register file, TAP
+Plain channel     0 to 1,284.80         1,644.44 to 1,684.44  routing only, 40 um (the limit)
+================  ====================  ====================  ====================================
 
 The two table SRAMs are placed in R0 at the east end of the hub's north edge, 40 um
 apart, with their pins facing south into the hub. The loader takes the rest of that edge
 at the inner corner.
 
-The sizes above are the first cut. The floorplan script derives the L from the
-engine's outline (1,271.04 x 752.22 um after the first routed engine). The first
-placed L was 2,702.40 x 2,457.00 um with the quarter from (1,380.96, 1,228.50). The
-top's cells then came to about 415,000 um2 after scan, against the 247,500 um2
-planned below, and filled the hub's rows to 70 to 85% before the clock tree, whose
-buffers filled its foot. The die is therefore 240 um taller than the west leg, which
-moves the notch's lower edge, the die's middle, 120 um up and gives the hub 656,000
-um2 of rows in place of 488,000. The band above u_ve0 stays empty. The L is now
-2,689.92 x 2,698.92 um with the quarter from (1,374.72, 1,349.46), on the engine of
-1,264.80 x 752.22 um that synthesis with one register word per array element gave.
-Placement changed three more things. The strip is 90 um wide, because about 200 nets, 174 of them u_ve0's,
-climb it at about 2.9 vertical tracks per um and the foot must stay near 80% full.
-Strip rows remain only in front of u_ve0's ports and spine rows only below y = 200
-um, so both stay routing corridors. The west pins are spread evenly over about 170 um
-beside the register channel. Top signals cross the engines on TopMetal1 between the
-engines' straps and on TopMetal2, since the engine abstract blocks Metal1 to Metal5
-whole and TopMetal1 only at its straps.
-
-The area of the top is checked below. Its logic is taken at 20.6 um2 per cell, the
-planned figure of the engine.
-
-==============================================  ============
-Item                                            Area (um2)
-==============================================  ============
-L outline                                       5,195,700
-Four engines                                    4,004,000
-Hub, strip, spine and register channel          937,700
-Top logic, 12,000 cells                         247,500
-Two table SRAMs                                 98,977
-Density in the top's regions                    37%
-==============================================  ============
-
-The pins of the top lie on the edges listed below.
+The pins of the top lie on the edges listed below. Each pin is 0.2 um wide and 0.8 um
+deep, which meets the 0.144 um2 minimum area of Metal2 and Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -694,14 +687,105 @@ The pins of the top lie on the edges listed below.
        2.88 um apart on the horizontal edge
    * - ps_*, px_*, clk, rst_n
      - south
-     - x 1,320 to 1,440 (spine)
+     - x 1,284.80 to 1,744.80 (spine)
    * - ahb_*, hclk, hresetn, irq, tck, trst_n, tap_*, test_mode, scan_en, scan_in,
        scan_out
      - west
-     - y 740 to 925 (register channel mouth)
+     - about 180 um centred on the register channel's mouth
 
-Top-level signals that cross an engine use TopMetal2 tracks kept free between the
-straps. Nothing else of the top routes over an engine.
+Top-level signals that cross an engine use TopMetal1 between the engine's straps and
+TopMetal2 between the top's straps, because the engine's abstract blocks Metal1 to
+Metal5 whole.
+
+7.4 Top-level count
+-------------------
+
+The areas of section 7.3 are derived from the figures below. The first L (a 120 um spine
+that took cells only at its foot, the accumulator in the hub's foot, a hub 120 um taller
+than the west leg needed and a band of about 260 um above u_ve0 left empty) routed with
+0 overflow only by detours of up to 4 mm round the hub's foot, where the buses of u_ve2
+and u_ve3, the accumulator's 40-entry read and the sequencer's nets met. Its run record
+(top level through the tree and routing) keeps the figures.
+
+The cell area of each unit was taken from a synthesis of that unit alone with the
+flow's synthesis script (slow Liberty). Scan replaces each flop's 48.99 um2 with
+63.50 um2, and the tree and repair added about 15% on the first L. The units and the
+area that holds each are listed below.
+
+=======================  ============  =====  ==============  ================
+Unit                     Synthesis     Flops  After scan      Area
+                         (um2)                (um2)
+=======================  ============  =====  ==============  ================
+Accumulator              151,823       2,489  187,900         spine
+Pixel sequencer, logic   104,014       1,632  127,700         hub
+Table SRAMs (2)          98,977                               hub, notch edge
+View loader              8,226         120    9,970           hub
+Table memory BIST        5,790         47     6,470           hub
+BIST control             2,642         41     3,240           hub
+Register port            24,376        389    30,020          register channel
+TAP                      6,439         100    6,440 (not      register channel
+                                              scanned)
+=======================  ============  =====  ==============  ================
+
+With 15% for the tree and repair, the areas' rows are filled as listed below. The row
+areas are those that the floorplan stage reports after halos and keep-outs.
+
+================  ===============  ====================  =====
+Area              Rows (um2)       Cells with 15% (um2)  Fill
+================  ===============  ====================  =====
+Spine             355,155          216,100               61%
+Hub               632,822          169,500               27%
+Register channel  130,637          41,900                32%
+Strip             30,633           clock and buffers
+================  ===============  ====================  =====
+
+The spine is the densest area because the accumulator sits beside both its port groups,
+the image-memory streams on the south edge and the contributions of u_ve2 and u_ve3 on
+the spine's sides. Its width is chosen so that it stays below the placement density of
+0.62, above which the placer spills cells into the hub's foot next to u_ve1's ports. The
+hub is sparse, because its height is set by the notch at the die's middle.
+
+The routing capacity that a cut offers depends on the layers that cross it. The tracks
+per um of a cut are listed below, after the share that global routing sets aside and
+after the top's supply straps. Metal1 carries the cells' rails and pins and is not
+counted.
+
+==========  ==========  ==========  =========  =======================  ==============
+Layer       Direction   Pitch (um)  Set aside  Straps                   Tracks per um
+==========  ==========  ==========  =========  =======================  ==============
+Metal2      vertical    0.48        35%                                 1.35
+Metal3      horizontal  0.42        30%                                 1.67
+Metal4      vertical    0.48        15%                                 1.77
+Metal5      horizontal  0.42        15%        over the SRAMs only      2.02
+TopMetal1   vertical    3.28        15%        2 x 2.2 um each 30 um    0.20
+TopMetal2   horizontal  4.00        15%        2 x 4 um each 40 um      0.15
+==========  ==========  ==========  =========  =======================  ==============
+
+A horizontal cut is thus crossed on 3.33 tracks per um and a vertical cut on 3.84. The
+nets that cross each cut of the top, counted from the ports of the units and of the
+engine, are listed below. The engine has 193 signal pins. 148 are the same for all four
+engines (pix 3, geo_sel and geo_data 34, geo_center 32, vw_slot, vw_addr and vw_data
+73, bist_start, bist_mode, test_mode, scan_en, rst_n and clk), and 45 are its own.
+
+==============================  ===========  =============================================  ====  ======  =====
+Cut                             Length (um)  Nets by interface                              Nets  Tracks  Use
+==============================  ===========  =============================================  ====  ======  =====
+Spine's head (y 792.22)         460          shared engine inputs 148, own inputs and BIST  254   1,532   17%
+                                             of u_ve2 and u_ve3 18, contributions of u_ve0
+                                             and u_ve1 68, accumulator to hub 20
+Register channel's mouth        120          register file to sequencer and table about     286   461     62%
+(x 1,284.80)                                 200, geo_center 32, BIST and TAP about 30,
+                                             scan and test 26
+Strip's foot (y 1,228.50)       110          u_ve0's pins 193, view-stream pins of the      228   366     62%
+                                             notch's vertical edge 34, clock trunk 1
+u_ve1's port edge               250          u_ve1's pins 193                               193   960     20%
+u_ve2's and u_ve3's port edges  250 each     each engine's pins 193                         193   960     20%
+Spine's foot (south edge)       460          ps 35, px 35, clk, rst_n                       72    pins    
+==============================  ===========  =============================================  ====  ======  =====
+
+No cut is used above 62%. On the first L the spine's head was 120 um wide, about 400
+tracks for the same buses and for the accumulator's ports, while the accumulator's
+cells filled the hub's foot that those nets had to cross.
 
 
 8. Timing budgets
@@ -744,9 +828,11 @@ scan_in, scan_out, scan_en                   shift       0 to 30 ns (60%)     0 
 
 The outside share is the larger because the top holds the longer and less certain part
 of the path. The clock-to-output of a top register (about 0.5 ns at the slow corner) and
-up to about 1.4 mm of buffered wire to the far leg (about 2 ns) take about 2.5 ns, and
-the skew between the two clock trees can add up to 0.5 ns, which leaves the top about
-1.3 ns of its 4.30 ns. Inside the engine the port register sits beside the pin, so an
+up to about 1.4 mm of buffered wire to the far leg (about 2 ns) take about 2.5 ns. The
+skew between the two clock trees can add about 0.75 ns, since the engine's registers
+arrive 3.99 to 4.36 ns after the clk port while the top's arrive at 4.41 ns on average,
+and 5% OCV on the trees' unshared parts adds about 0.3 ns. That leaves the top about
+1 ns of its 4.30 ns. Inside the engine the port register sits beside the pin, so an
 input needs about 0.6 ns and an output about 0.8 ns of the remaining 2.84 ns, which
 leaves about 1.8 ns after the 0.2 ns of uncertainty. The minimum delay of 0 ns makes
 each side meet hold on its own.
@@ -765,25 +851,50 @@ rest of one period. test_mode is static and is set by case analysis in each mode
 The supply rails are VDD and VSS. The SRAMs' VDD and VDDARRAY pins are both joined to
 VDD. The grid at each level is listed below.
 
-=========  ===========  ==================================================
+=========  ===========  ==========================================================
 Level      Layer        Use
-=========  ===========  ==================================================
+=========  ===========  ==========================================================
 Engine     Metal1       standard-cell rails
 Engine     Metal5       straps crossing the SRAMs' Metal4 supply pins
-Engine     TopMetal1    straps, which are the engine's supply pins
+Engine     TopMetal1    straps 3 um wide at a 60 um pitch per rail, over the
+                        engine's full height, which are the engine's supply pins
 Top        Metal1       standard-cell rails in the top's own regions
-Top        Metal5       straps in the top's own regions
-Top        TopMetal1    straps in the top's own regions
-Top        TopMetal2    straps over the whole L, joined to the engines'
-                        TopMetal1 pins
-=========  ===========  ==================================================
+Top        Metal5       straps over the table SRAMs
+Top        TopMetal1    straps 2.2 um wide at a 30 um pitch in the top's own
+                        regions
+Top        TopMetal1    risers in the gaps between the engines' straps, in the
+                        edge margins and in the spine
+Top        TopMetal2    lines 5 um wide and 5 um apart at a 40 um pitch per
+                        rail, over the whole L, joined to the risers and to
+                        the engines' straps
+=========  ===========  ==========================================================
+
+The top joins an engine only through TopVia2 where a TopMetal2 line crosses one of
+the engine's straps. No current is assumed to pass through an engine from one line
+to another, since neither level's analysis carries it, so the top brings current to
+every crossing on its own metal. The TopMetal2 lines carry it east and west, and
+TopMetal1 risers carry it north and south. Over an engine the risers lie in the 49 um
+gaps between one strap pair and the next, 4 um clear of the straps. A pair of risers
+(VDD and VSS, 15 um each, 5 um apart) takes every fourth gap, so the risers are 240
+um apart and every line is fed at least every 240 um. The risers of the west leg run
+without a break from the south edge to the north edge, through the register channel
+and the plain channel. The edge margins hold a pair each, and the spine holds three
+pairs that run on through the hub. The risers take 6 of the 20 gaps over each engine,
+and the other 14 stay free for the top's signals.
 
 Each rail has five taps from the chip's TopMetal2 grid. Three are on the south edge
 (under u_ve2, at the spine and under u_ve3) and two on the west edge (at u_ve1 and
-u_ve0), so each leg of the L is fed from its own edge. Current for the northwest leg
-passes the inner corner, so the corner gets wider straps and via arrays. TopMetal2 lines
-wider than 5 um keep 5 um to any line that runs beside them for more than 50 um, straps
-and rings included, as rule TM2.bR of the PDK requires.
+u_ve0), so each leg of the L is fed from its own edge. A south tap is a TopMetal2 pad
+on the foot of a wide riser (41 um under an engine, 40 um in the spine), which takes
+the tap's current up into every line it crosses. A west tap widens one TopMetal2 line
+at the die's edge to 25 um, over the two margin risers, which spread the current to
+the lines above and below. The taps are the level's only supply pins. Their places
+are listed in the Integration Notes, section 4.
+
+TopMetal2 lines wider than 5 um keep 5 um to any line that runs beside them for more
+than 50 um, as rule TM2.bR of the PDK requires. The lines are 5 um wide, so the rule
+applies only to the tap pads, which are at most 41 um long and keep 5 um to every
+line of the other rail.
 
 9.2 Static IR drop
 ------------------
@@ -807,7 +918,52 @@ Peak power is the busiest state that the block reaches. The loader can stream fo
 loader rate cannot occur. Peak power is therefore taken over the window of the workload
 run in which views 4 to 7 load while every engine is busy (FIGURE peak_start_ns to
 peak_end_ns for the top, FIGURE ve0_load_start_ns to ve0_load_end_ns for the engine).
-The power and the drop are to be measured.
+
+The top grid is sized from the currents and resistances below. The power is that of the
+last routed top, 208.3 mW, of which each engine takes 42.2 mW.
+
+================================================  =====================
+Item                                              Value
+================================================  =====================
+Current per rail at peak, 208.3 mW at 1.20 V      173.5 mA
+Current per rail at 1.25 x peak                   216.9 mA
+Current per engine and rail                       35.2 mA
+Even share of one tap                             34.7 mA
+Engine strap crossings per rail and engine        about 400, 0.09 mA each
+Tap riser, 41 um, over an engine's height         0.39 Ohm
+Riser, 15 um, over an engine's height             1.05 Ohm
+TopMetal2 line, 5 um, between two risers          0.70 Ohm
+Pad to tap riser, 160 TopVia2 cuts                14 mOhm
+Riser to line, 14 cuts (15 um riser)              0.16 Ohm
+================================================  =====================
+
+A tap riser that carried a whole tap's current over an engine's height would drop
+about 6.7 mV (half of 34.7 mA times 0.39 Ohm), and the lines take most of it sideways
+within the first few crossings, so the top's drop stays well within its share. Because
+each tap carries about one fifth of the load, the legs draw little from each other.
+The analysis below puts 1.2 mA between the west leg and the hub, so the inner corner
+needs no wider lines.
+
+The drop was estimated on the placed top of the present floorplan (die 3,029.76 x
+2,457.00 um, before the clock tree) with OpenROAD's static analysis, outside the flow. The taps were the only feed, each
+engine's current was drawn at its TopVia2 crossings in equal parts, and each top cell
+took its power from the last routed top, scaled to 39.5 mW. The results are listed
+below.
+
+======  ==========  ===========  ==============  ==============================
+Rail    At peak     At 1.25 x    Engine pins     Worst place
+======  ==========  ===========  ==============  ==============================
+VDD     7.45 mV     9.3 mV       6.3 mV (u_ve0)  strip, in front of u_ve0's
+        (0.62%)     (0.78%)                      ports
+VSS     7.88 mV     9.9 mV       6.1 mV (u_ve0)  strip, in front of u_ve0's
+        (0.66%)     (0.82%)                      ports
+======  ==========  ===========  ==============  ==============================
+
+The taps carried 32.4 to 36.7 mA each at peak. Sign-off's analysis draws an engine's
+current at its instance pin, which joins all of the engine's straps, so current can
+cross an engine there. Run that way the same grid gives 6.1 mV. On a grid of TopMetal2
+straps alone, with the same five taps, it gave 27 mV where the analysis above gave
+126 mV.
 
 9.3 Current density
 -------------------
@@ -827,9 +983,24 @@ TopVia1    1.4 mA/cut          0.84 mA/cut         0.672 mA/cut
 TopVia2    10 mA/cut           6.0 mA/cut          4.8 mA/cut
 =========  ==================  ==================  ==================
 
+A tap carries at most 45.9 mA at 1.25 times peak power. Its pad is 40 or 41 um wide on
+the south edge and 25 um on the west edge, so it needs at most 1.8 mA/um, 11% of the
+TopMetal2 limit. The highest density of each layer in the analysis of section 9.2 is
+listed below, at 1.25 times peak power.
+
+=========  ===============  ==============================================
+Layer      Of the DC limit  Place
+=========  ===============  ==============================================
+Metal1     45%              VSS rail in the strip, beside a via stack
+Via1-4     6%               stack under a spine strap
+TopVia1    4%               stack under a spine strap
+TopMetal1  9%               west margin riser beside u_ve1's VSS tap
+TopVia2    4%               84-cut array of a west tap
+TopMetal2  10%              line leaving u_ve0's VDD tap
+=========  ===============  ==============================================
+
 The density check reads each segment and via of the sign-off IR analysis, and the maps
-name the highest-loaded strap and via. The derated limit is expected to bind first at
-the inner corner.
+name the highest-loaded strap and via.
 
 
 10. Clock tree

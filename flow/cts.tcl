@@ -15,6 +15,46 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Where a level sets clock_gates_to_loads, each clock gate moves to the centre
+# of the registers that it clocks before the tree is built, because
+# sg13g2_slgcp_1 drives the wire to its subtree weakly. On the first top the
+# placer left gates up to 260 um from their registers (245 ps of slew at
+# typical on the gate's output).
+if {[info exists clock_gates_to_loads] && $clock_gates_to_loads} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+      incr moved
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "STAGE 6_cts clock_gates_moved $moved"
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -28,6 +68,49 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
+
+# Where a level sets clock_roots_at_drivers, each clock port gets a buffer
+# beside it and the first buffer below each clock gate moves beside the gate.
+# The tree builder leaves its first buffers at the middle of their trees, so
+# the port's outside driver or the weak gate drove the long wire to them (625
+# ps of slew at typical on the first buffer of tck, 238 ps on a gate's
+# output 250 um from its buffer).
+proc move_beside {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+if {[info exists clock_roots_at_drivers] && $clock_roots_at_drivers} {
+  set moved 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      set box [$bterm getBBox]
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+      insert_buffer -buffer_cell $clock_root_buffer -net [[$bterm getNet] getName] \
+        -buffer_name clock_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      move_beside [lindex $loads 0] $x $y
+      incr moved
+    }
+  }
+  puts "STAGE 6_cts gate_buffers_moved $moved"
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -249,6 +332,23 @@ while {$lead < $sram_lead_target - $sram_lead_tolerance} {
 # ------------------------------------------------------------------------------
 # Clock trunks
 # ------------------------------------------------------------------------------
+
+# Where a level sets clock_roots_at_drivers, each hardened block's clk pin
+# gets a buffer of its own in front of it, so that the long trunk ends on a
+# buffer and not on the block. On the first redesigned top the trunk's last
+# buffer stood 1.3 mm of wire from u_ve0's clk pin (519 ps at typical).
+if {[info exists clock_roots_at_drivers] && $clock_roots_at_drivers} {
+  foreach name $trunk_blocks {
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$block findInst $name] getBBox]
+    set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 10 * $dbu : [$box xMax] + 10 * $dbu}]
+    insert_buffer -buffer_cell $clock_root_buffer -net [[$iterm getNet] getName] \
+      -load_pins [get_pins $name/clk] -buffer_name block_clock \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  estimate_parasitics -placement
+}
 
 # The clock port's net, and every net from it to each hardened block's clock
 # pin, take a rule of double width and double spacing on every layer

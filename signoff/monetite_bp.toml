@@ -192,6 +192,12 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
+# Five taps per rail from the chip's TopMetal2 grid, the only feed: south
+# under u_ve2, under u_ve3 and at the spine, west at u_ve0 and u_ve1. Each
+# point is a tap's centre, as the pdn stage reports them in supply_taps.rpt.
+sources.VDD = [["TopMetal2", 678.80, 8.75], ["TopMetal2", 2350.80, 8.75], ["TopMetal2", 1492.30, 8.75], ["TopMetal2", 19.65, 2045.00], ["TopMetal2", 19.65, 1245.00]]
+sources.VSS = [["TopMetal2", 738.80, 8.75], ["TopMetal2", 2410.80, 8.75], ["TopMetal2", 1537.30, 8.75], ["TopMetal2", 19.65, 2095.00], ["TopMetal2", 19.65, 1295.00]]
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

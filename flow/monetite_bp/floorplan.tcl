@@ -28,10 +28,11 @@ proc port_names {patterns} {
 # ------------------------------------------------------------------------------
 
 remove_buffers
+source $::env(FLOW_DIR)/scan.tcl
+
+# After scan, so that the TAP's unscanned flops get a tie cell each as well
 repair_tie_fanout [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
-
-source $::env(FLOW_DIR)/scan.tcl
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -62,27 +63,24 @@ set engine_height [microns [$engine_master getHeight]]
 set margin           20.0
 set register_channel 120.0
 set plain_channel    40.0
-set spine_width      120.0
+
+# The spine holds the accumulator beside its image-memory ports and the
+# contribution ports of u_ve2 and u_ve3. Its 460 um give about 354,000 um2 of
+# rows for the accumulator (216,000 um2 after scan, tree and repair), 61%
+# full and so below the placement density at which the placer spills it
+# into the hub's foot (Monetite-BP Specification, section 7.4).
+set spine_width      460.0
 
 # The strip is the only way from the hub to u_ve0's ports. Its foot carries
-# about 200 nets, u_ve0's buses and the view-stream pins of the notch's
-# vertical edge. The global router finds 2.9 vertical tracks per um there
-# (Metal2 at 0.35, Metal4 and TopMetal1 at 0.85 of their tracks), so 90 um,
-# the engine's margin included, keeps the foot at 80%. The notch's vertical
-# edge then lies 30 um east of the die's middle.
-set strip_width      90.0
+# u_ve0's 193 pins, the 34 view-stream pins of the notch's vertical edge and
+# the clock trunk. At 3.33 vertical tracks per um after the global router's
+# reserve, 110 um keep the foot at 62%.
+set strip_width      110.0
 
 # The hub lies between the register channel and the notch, whose lower edge
-# is the die's middle. The top's cells, about 415,000 um2 after scan (the
-# plan counted 247,500), filled the hub's rows to 75 to 85% at placement, and
-# the clock tree's 75,000 um2 then moved cells 17 um on average and added 19%
-# to the wire length. The die is therefore taller than the west leg by twice
-# the hub's extra height, and the band above u_ve0 stays empty.
-set hub_extra 120.0
-
+# is the die's middle. It holds the loader, the sequencer and the table SRAMs.
 set die_width  [expr {2 * $margin + 2 * $engine_width + $spine_width}]
-set die_height [expr {2 * $margin + 3 * $engine_height + $register_channel + $plain_channel \
-  + 2 * $hub_extra}]
+set die_height [expr {2 * $margin + 3 * $engine_height + $register_channel + $plain_channel}]
 
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $kit_site]
@@ -235,8 +233,12 @@ keep_out [list 0 0 $spine_left $margin]
 keep_out [list $spine_right 0 $die_width $margin]
 keep_out [list [expr {$die_width - $margin}] 0 $die_width $channel_low]
 
-# The strip's tracks are left to u_ve0's buses. It takes cells only in front
-# of the engine's ports, for the relay and the clock branch.
+# The strip's tracks are left to u_ve0's buses. It takes cells in front of
+# the engine's ports, and below them in a column along the engines for the
+# clock trunk's buffers. Without the column the trunk's last buffer stood in
+# the hub, 1.1 mm from u_ve0's clk pin (434 ps of slew at typical). Its rows
+# are 44 um long less the engine's halo, above the 36 um that a row needs.
+set trunk_column 44.0
 set relay_margin 20.0
 set ports_low    $die_height
 set ports_high   0.0
@@ -250,15 +252,8 @@ foreach iterm [[$block findInst u_ve0] getITerms] {
 }
 set relay_low  [expr {$row_height * floor(($ports_low - $relay_margin) / $row_height)}]
 set relay_high [expr {$row_height * ceil(($ports_high + $relay_margin) / $row_height)}]
-keep_out [list $spine_left $notch_y $notch_x $relay_low]
+keep_out [list [expr {$spine_left + $trunk_column}] $notch_y $notch_x $relay_low]
 keep_out [list $spine_left $relay_high $notch_x $die_height]
-
-# The spine carries the buses of u_ve2 and u_ve3 and the image-memory
-# streams. It takes cells only at its foot, for the port registers (about
-# 12,400 um2 with their buffers) and the clock root. Above the foot, the
-# accumulator would fill it and its nets to the hub would cross those buses.
-set spine_foot 200.0
-keep_out [list $spine_left $spine_foot $spine_right $hub_bottom]
 
 # A row shorter than the TopMetal1 strap pitch may miss a strap of either
 # supply, and its rail would float
@@ -312,15 +307,18 @@ set vertical_pitch   [expr {6 * 0.42}]
 set horizontal_pitch [expr {6 * 0.48}]
 set vertical_next    [expr {0.42 * ceil(($notch_y + 10.0) / 0.42)}]
 set horizontal_next  [expr {0.48 * ceil(($notch_x + 10.0) / 0.48)}]
+# Pins are 0.2 um wide on their track and 0.8 um deep, which meets the
+# 0.144 um2 minimum area of Metal2 and Metal3 (0.4 um deep left 0.08 um2).
+set pin_depth 0.8
 set side 0
 foreach port [lsort -dictionary [port_names vs_*]] {
   if {$side == 0} {
     place_pin -pin_name $port -layer $kit_pin_layer_horizontal \
-      -location [list [expr {$notch_x - 0.2}] $vertical_next] -pin_size {0.4 0.2}
+      -location [list [expr {$notch_x - $pin_depth / 2.0}] $vertical_next] -pin_size [list $pin_depth 0.2]
     set vertical_next [expr {$vertical_next + $vertical_pitch}]
   } else {
     place_pin -pin_name $port -layer $kit_pin_layer_vertical \
-      -location [list $horizontal_next [expr {$notch_y - 0.2}]] -pin_size {0.2 0.4}
+      -location [list $horizontal_next [expr {$notch_y - $pin_depth / 2.0}]] -pin_size [list 0.2 $pin_depth]
     set horizontal_next [expr {$horizontal_next + $horizontal_pitch}]
   }
   set side [expr {1 - $side}]
@@ -341,7 +339,8 @@ set west_ports [lsort -dictionary [port_names {ahb_* hclk hresetn irq tck trst_n
 set west_pitch [expr {0.42 * floor($west_span / [llength $west_ports] / 0.42)}]
 set west_next  [expr {0.42 * round(($mouth - $west_pitch * ([llength $west_ports] - 1) / 2.0) / 0.42)}]
 foreach port $west_ports {
-  place_pin -pin_name $port -layer $kit_pin_layer_horizontal -location [list 0.2 $west_next] -pin_size {0.4 0.2}
+  place_pin -pin_name $port -layer $kit_pin_layer_horizontal -location [list [expr {$pin_depth / 2.0}] $west_next] \
+    -pin_size [list $pin_depth 0.2]
   set west_next [expr {$west_next + $west_pitch}]
 }
 

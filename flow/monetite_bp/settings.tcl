@@ -21,6 +21,11 @@ set block_chains  {u_ve0 {0 1} u_ve1 {2 3} u_ve2 {4 5} u_ve3 {6 7}}
 # Hardened blocks whose clock trunks take the double rule
 set trunk_blocks {u_ve0 u_ve1 u_ve2 u_ve3}
 
+# Clock gates move to the centre of their registers before the tree, and
+# the first buffer below each clock port and gate beside its driver after it
+set clock_gates_to_loads   1
+set clock_roots_at_drivers 1
+
 # Clock tree buffers. With sg13g2_buf_16 alone, the tree's 1,582 buffers
 # (71,000 um2) fell among the accumulator's flops at the hub's foot, filled
 # it to 99% and moved cells 17 um on average.
