@@ -1000,7 +1000,12 @@ TopMetal2  10%              line leaving u_ve0's VDD tap
 =========  ===============  ==============================================
 
 The density check reads each segment and via of the sign-off IR analysis, and the maps
-name the highest-loaded strap and via.
+name the highest-loaded strap and via. The cut limits of the technology LEF are judged
+as mA per via, the reading of the kit's process specification. The check's report also
+gives each via's share of the limit read as mA per um2 of cut area, which is not judged.
+Read that way the engine's Via1 to Via4 stacks stand at 137% (VDD) and 120% (VSS) of
+the derated limit, against 4.9% and 4.3% per via (own check on the engine's signed-off
+build).
 
 
 10. Clock tree
