@@ -119,7 +119,40 @@ The I/O budgets of the ports count from the mean clock arrival at the registers 
 the block. They are given in the Monetite-BP Specification, section 8.1.
 
 
-6. Resets
+6. Port budgets
+===============
+
+The blocks that drive and take the streams must meet the budgets below, counted from the
+mean arrival of clk at the block's registers. The block holds the rest of each period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Neighbour
+     - Ports
+     - Must meet
+   * - Filter engine
+     - vs_tdata, vs_tvalid, vs_tlast in; vs_tready out
+     - inputs valid within 2.9 ns of the clk edge, held at least 0 ns after it;
+       vs_tready is taken within 2.9 ns after the edge. The filter engine abuts the
+       notch, so its registers drive the pins through wire alone.
+   * - Image-memory controller
+     - ps_tdata, ps_tvalid, ps_tlast in; ps_tready out
+     - inputs valid within 3.6 ns of the clk edge; ps_tready is taken within 3.6 ns
+   * - Image-memory controller
+     - px_tdata, px_tvalid, px_tlast out; px_tready in
+     - px_tready valid within 3.6 ns; the pixel outputs are taken within 3.6 ns. Each
+       pixel leaves at most 32 clk cycles after its partial sum was taken, so a skid
+       buffer of 32 entries never overflows while px_tready is held high.
+   * - AHB-Lite fabric
+     - ahb_*, irq
+     - 6.4 ns on hclk, inputs and outputs
+   * - Chip TAP pads
+     - tap_*
+     - 20 ns on tck, in every mode
+
+7. Resets
 =========
 
 The chip must follow these rules for the resets of the block.
@@ -150,10 +183,10 @@ The resets may be asserted alone or together, in any order. What each does alone
 stated in the Monetite-BP Interface Specification, section 7.
 
 
-7. Test access
+8. Test access
 ==============
 
-7.1 Scan
+8.1 Scan
 --------
 
 Scan mode is entered with test_mode at 1. scan_en is 1 while the chains shift at 20 MHz.
@@ -173,7 +206,7 @@ Scan bits      Domain  Chain
 The TAP's flops are not on any chain, so the TAP can be used during scan test. Every
 SRAM of the block is disabled while scan_en is 1.
 
-7.2 Boundary scan
+8.2 Boundary scan
 -----------------
 
 The TAP of the block also controls the chip's boundary register. The chip connects
@@ -183,7 +216,7 @@ tap_bsr_update enable its capture, shift and update, and tap_bsr_mode selects th
 path in the pads while EXTEST is the current instruction. tap_tdo_en enables the chip's
 TDO pad.
 
-7.3 Memory BIST
+8.3 Memory BIST
 ---------------
 
 Memory BIST tests all 18 SRAMs in parallel at 140 MHz. A run is started and read through
@@ -192,7 +225,7 @@ over AHB-Lite (register BIST_STATUS). The procedure is given in the Monetite-BP
 Interface Specification, section 6.2.
 
 
-8. Hand-off views
+9. Hand-off views
 =================
 
 The Makefile builds the views listed below for both levels, monetite_bp and

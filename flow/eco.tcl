@@ -63,25 +63,50 @@ set changed_nets 0
 if {$misses} {
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
   remove_fillers
   global_route -start_incremental
   repair_all $setup_margin $hold_margin $slew_margin $cap_margin
+
+  # Only new and resized cells move. Legalizing them freely moved neighbours,
+  # among them the clk port's buffer, whose rerouted net then lost its pins
+  # in extraction.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  # The incremental detailed route rewrites the wires of nets on a
+  # non-default rule that it finds routed, and on the first redesigned top it
+  # dropped the pin-access segments of 9 clock trunk nets (the clk port net
+  # lost its port). They are routed afresh instead.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set nets [$net getName] $net
     }
   }
   dict for {name net} $nets {
@@ -94,7 +119,9 @@ if {$misses} {
   puts "STAGE 11_eco     rerouted_nets $changed_nets"
 
   global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
+  # An antenna round has placed fill already
   set rounds [route_in_detail 11_eco]
+  remove_fillers
   filler_placement $fill_cells
   global_connect
 
