@@ -53,10 +53,12 @@ if {$misses && [sta::worst_slack -max] < $repair_limit} {
 
 # Small margins: the parasitics are the routed ones. Cells that repair adds
 # or moves lose the wires of every net on their pins, and only those nets are
-# routed again.
+# routed again. The slew margin is the larger, because repair estimates the
+# nets that it changes again: at 10% two table SRAM data pins of the
+# redesigned top stayed 7 ps over their limit.
 set setup_margin 0.02
 set hold_margin  0.02
-set slew_margin  10
+set slew_margin  20
 set cap_margin   10
 set changed_nets 0
 

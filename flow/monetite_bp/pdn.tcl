@@ -103,6 +103,10 @@ proc engine_gaps {inst} {
 # engine a pair sits in every fourth gap. Under each tap the two gaps nearest
 # the engine's centre take one wide riser per net.
 set riser_width     15.0
+
+# TopMetal1 wider than 30 um needs slits (the kit's Slt.c.TM1), so no riser
+# is wider
+set riser_widest    30.0
 set riser_spacing   5.0
 set riser_clearance 4.0
 set riser_step      4
@@ -155,10 +159,12 @@ dict for {key members} $columns {
   }
   if {$tap + 1 >= [llength $gaps]} { incr tap -1 }
 
-  lassign [lindex $gaps $tap] low high
-  add_riser VDD [expr {$low + $riser_clearance}] $bottom [expr {$high - $riser_clearance}] $top
-  lassign [lindex $gaps [expr {$tap + 1}]] low high
-  add_riser VSS [expr {$low + $riser_clearance}] $bottom [expr {$high - $riser_clearance}] $top
+  foreach net {VDD VSS} gap [lrange $gaps $tap [expr {$tap + 1}]] {
+    lassign $gap low high
+    set width [expr {min($high - $low - 2 * $riser_clearance, $riser_widest)}]
+    set middle [expr {($low + $high) / 2.0}]
+    add_riser $net [expr {$middle - $width / 2.0}] $bottom [expr {$middle + $width / 2.0}] $top
+  }
   if {$bottom == 0.0} {
     lappend south_taps [lindex $risers end-1] [lindex $risers end]
   }
@@ -193,7 +199,7 @@ set south_row   [lsort -real -index 0 $south_row]
 set spine_left  [lindex $south_row 0 1]
 set spine_right [lindex $south_row 1 0]
 set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
-set spine_tap_width 40.0
+set spine_tap_width $riser_widest
 add_pair $spine_centre 0.0 $notch_y $spine_tap_width
 lappend south_taps [lindex $risers end-1] [lindex $risers end]
 add_pair [expr {$spine_centre - 120.0}] 0.0 $notch_y $riser_width
@@ -437,23 +443,36 @@ foreach net_name {VDD VSS} {
   foreach line $lines {
     if {[lindex $line 0] eq $net_name} { lappend own_lines [lrange $line 1 end] }
   }
+  # A west pad widens a line, so the line's part under the pad is joined
+  # through the pad's array alone: two arrays there would overlap.
+  set pads {}
   foreach tap $taps {
     lassign $tap tap_net left bottom right top
     if {$tap_net ne $net_name} { continue }
     odb::dbSBox_create $wire $tm2 [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top] STRIPE
-    lappend own_lines [list $left $bottom $right $top]
+    lappend pads [list $left $bottom $right $top]
   }
   foreach riser $risers {
     lassign $riser riser_net left bottom right top
     if {$riser_net ne $net_name} { continue }
     odb::dbSBox_create $wire $tm1 [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top] STRIPE
-    foreach line $own_lines {
+    foreach line [concat $pads $own_lines] {
       lassign $line line_left line_bottom line_right line_top
       set cross_left   [expr {max($left, $line_left)}]
       set cross_right  [expr {min($right, $line_right)}]
       set cross_bottom [expr {max($bottom, $line_bottom)}]
       set cross_top    [expr {min($top, $line_top)}]
-      if {$cross_left < $cross_right && $cross_bottom < $cross_top} {
+      if {$cross_left >= $cross_right || $cross_bottom >= $cross_top} { continue }
+      set under_pad 0
+      if {[lsearch -exact $pads $line] < 0} {
+        foreach pad $pads {
+          lassign $pad pad_left pad_bottom pad_right pad_top
+          if {$cross_left < $pad_right && $cross_right > $pad_left && $cross_bottom < $pad_top && $cross_top > $pad_bottom} {
+            set under_pad 1
+          }
+        }
+      }
+      if {!$under_pad} {
         join_layers $wire $cross_left $cross_bottom $cross_right $cross_top
       }
     }
