@@ -98,6 +98,33 @@ reach that stage.
      - 0 (21.1% used, with detours)
      - 0 router markers
      - 60.89% utilization, L of 2,690 x 2,699 um
+   * - Top redesign, global route (run D)
+     - f046ea5
+     - global route
+     - flow +0.054
+     - 0
+     - +0.261 (slow), +0.075 (fast)
+     - 0 (17.5% used, no detour over the limit)
+     - \-
+     - 59.4% utilization, L of 3,030 x 2,457 um
+   * - Engine, whole sign-off run with the die-area goal
+     - f15e01c
+     - GDS, SIGNOFF PASS
+     - +0.219 (sign-off, all modes)
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 951,408 um2 (goal 951,500)
+   * - Top redesign to GDS, whole sign-off run
+     - 565dad5
+     - GDS, SIGNOFF FAIL (stale pending rows)
+     - +0.334 (sign-off, func and bist)
+     - 0
+     - +0.022
+     - 0 (17.5% used)
+     - 90 (grid: Slt.c.TM1, TV2.a, TV2.b)
+     - 59.50% utilization, L of 3,030 x 2,457 um
 
 2. Records
 ==========
@@ -112,3 +139,7 @@ The records below give the tool's lines, the diagnosis and what followed.
 * ``2026-12-25_engine_signoff.rst``: the rebuilt engine's whole run, SIGNOFF PASS.
 * ``2026-12-25_top_route.rst``: the top's tree and global route, their runs and causes.
 * ``2026-12-25_top_signoff.rst``: the top to GDS and its first whole run.
+* ``2026-12-25_top_redesign.rst``: the redesigned top through global route, its
+  candidates and the hub's congestion picture.
+* ``2026-12-25_top_signoff2.rst``: the redesigned top's first whole run.
+* ``2026-12-25_final_netlist_sims.rst``: memory BIST and scan on the final netlists.
