@@ -21,14 +21,18 @@ SIGNOFF_STEPS := engine-flow \
                  layout-engine layout-top \
                  current-density-engine current-density-top \
                  topmetal2-spacing-engine topmetal2-spacing-top \
+                 guide-detours-top mbist-engine mbist-top \
                  scan-flush-faults four-state-faults flat-timing-faults clock-trunks-faults \
-                 clock-slew-faults layout-faults current-density-faults topmetal2-spacing-faults
+                 clock-slew-faults layout-faults current-density-faults topmetal2-spacing-faults \
+                 guide-detours-faults mbist-faults \
+                 handoff
 
 SIGNOFF_NEEDS := engine-signoff:engine-flow \
                  top-flow:engine-flow \
                  top-signoff:top-flow \
                  current-density-engine:engine-signoff \
-                 current-density-top:top-signoff
+                 current-density-top:top-signoff \
+                 handoff:top-flow
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -50,6 +54,9 @@ signoff-engine-signoff:
 
 signoff-top-signoff:
 	signoff run signoff/monetite_bp.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_FOLDER)/monetite_bp
+
+signoff-handoff:
+	$(CI_MAKE) handoff THREADS=$(THREADS)
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -47,6 +47,18 @@ if {$misses && [sta::worst_slack -max] < $repair_limit} {
   set misses 0
 }
 
+# The top's reset bypass misses its functional-period pass by about 1.5 ns in
+# every build, and sign-off times it in shift mode, where it passes. When it
+# is the only miss the ECO leaves it: each repair of it rerouted about a
+# hundred nets and cost the redesigned top 0.20 to 0.66 ns of setup.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses && $electrical == 0 && [sta::worst_slack -min] >= 0.0 && [sta::worst_slack -max] >= 0.0
+    && [reset_bypass_slack] < $repair_limit} {
+  puts [format "STAGE 11_eco     misses left open, reset bypass %.3f ns below %.1f ns" \
+    [reset_bypass_slack] $repair_limit]
+  set misses 0
+}
+
 # ------------------------------------------------------------------------------
 # Repair and incremental route
 # ------------------------------------------------------------------------------

@@ -233,9 +233,10 @@ set risers $cut_risers
 # ------------------------------------------------------------------------------
 
 # Metal1 rails and TopMetal1 straps in the top's own areas, TopMetal2 straps
-# over the whole L. The TopMetal1 pitch is set so that the narrowest area,
-# the strip beside the notch, holds a pair of straps at its centre and
-# every row holds one of each supply. The TopMetal2 straps stay 5 um wide
+# over the whole L. The TopMetal1 pairs are centred on the strip beside the
+# notch, and every row holds one of each supply. At a 30 um pitch the rails
+# beside the clock buffers at the hub's foot carried 130% of the derated
+# current limit at 1.25 times peak power, so the pairs stand 15 um apart. The TopMetal2 straps stay 5 um wide
 # with 5 um between them, clear of the kit's rule for wide TopMetal2 lines.
 # The first pair is centred 25 um up, which leaves the south margin to the
 # taps.
@@ -246,7 +247,7 @@ set strip_left  [expr {$strip_left + 20.0}]
 
 set strap_width   2.2
 set strap_spacing 2.0
-set strap_pitch   30.0
+set strap_pitch   15.0
 set pair_width    [expr {2 * $strap_width + $strap_spacing}]
 set strip_centre  [expr {($strip_left + $notch_x) / 2.0}]
 set strap_offset  [expr {fmod($strip_centre - $pair_width / 2.0 - $core_left, $strap_pitch)}]
