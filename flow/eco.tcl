@@ -60,6 +60,92 @@ if {$misses && $electrical == 0 && [sta::worst_slack -min] >= 0.0 && [sta::worst
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds each register on a port path within 500 ps of the mean clock
+# arrival of all of them at every corner (with hardened blocks). A scan chain
+# may end on a register of an early branch: on the redesigned top the last
+# flop of a chain, which drives scan_out, came 0.604 ns ahead of the mean at
+# slow. A register more than 0.4 ns ahead gets buffers on its clock pin until
+# it lies within 0.25 ns of the mean; clock gates are not port registers and
+# are left as they are. New nets are timed without wire, since each buffer
+# stands at its register.
+set port_skew_limit  0.4
+set port_skew_target 0.25
+
+proc port_register_clocks {} {
+  set pins {}
+  set cells {}
+  foreach port [all_outputs] {
+    lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+
+  # Inputs count where they reach a register's data; clocks, resets, scan
+  # enable and test mode do not make port paths
+  foreach port [all_inputs] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] in {D SCD}} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+  }
+  foreach cell [lsort -unique $cells] {
+    if {[regexp {lgcp} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrival clk]} {
+      dict set pins $pin [sta::time_sta_ui [dict get $arrival clk slow]]
+    }
+  }
+  return $pins
+}
+
+proc early_port_registers {limit} {
+  sta::worst_slack -max
+  set arrivals [port_register_clocks]
+  if {[dict size $arrivals] == 0} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set early {}
+  dict for {pin arrival} $arrivals {
+    if {$mean - $arrival > $limit} {
+      lappend early $pin
+    }
+  }
+  puts [format "STAGE 11_eco     port_registers %d mean_clock_ns %.3f early %d" \
+    [dict size $arrivals] $mean [llength $early]]
+  return $early
+}
+
+proc delay_port_registers {pins target} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    for {set buffers 0} {$buffers < 4} {incr buffers} {
+      set arrivals [port_register_clocks]
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+      if {$mean - [dict get $arrivals $pin] <= $target} {
+        break
+      }
+      set net  [get_full_name [get_nets -of_objects $pin]]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin -buffer_name port_clock \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts "STAGE 11_eco     port_register [get_full_name $pin] clock_buffers $buffers"
+  }
+}
+
+set early [early_port_registers $port_skew_limit]
+
+# ------------------------------------------------------------------------------
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
@@ -74,7 +160,7 @@ set slew_margin  20
 set cap_margin   10
 set changed_nets 0
 
-if {$misses} {
+if {$misses || [llength $early] > 0} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -82,7 +168,12 @@ if {$misses} {
 
   remove_fillers
   global_route -start_incremental
-  repair_all $setup_margin $hold_margin $slew_margin $cap_margin
+  if {$misses} {
+    repair_all $setup_margin $hold_margin $slew_margin $cap_margin
+  }
+  if {[llength $early] > 0} {
+    delay_port_registers $early $port_skew_target
+  }
 
   # Only new and resized cells move. Legalizing them freely moved neighbours,
   # among them the clk port's buffer, whose rerouted net then lost its pins
