@@ -125,6 +125,33 @@ reach that stage.
      - 0 (17.5% used)
      - 90 (grid: Slt.c.TM1, TV2.a, TV2.b)
      - 59.50% utilization, L of 3,030 x 2,457 um
+   * - Top, whole sign-off run after the grid and ECO fixes
+     - f1c9271
+     - GDS, SIGNOFF FAIL
+     - -0.024 (func and bist)
+     - -0.02
+     - +0.028
+     - 0
+     - 0
+     - 11 SRAM data-pin slews after the ECO
+   * - Top, TopMetal1 pairs every 15 um, no ECO
+     - 634dde6
+     - GDS, SIGNOFF FAIL (port skew)
+     - +0.103
+     - 0
+     - +0.036
+     - 0 (18.5% used)
+     - 0
+     - port skew 0.604 ns at one scan-out register
+   * - Top, ECO on the early port register
+     - 3d80238
+     - GDS, SIGNOFF PASS
+     - +0.103 (sign-off, all modes)
+     - 0
+     - +0.035
+     - 0 (18.5% used)
+     - 0
+     - 59.49% utilization, L of 3,030 x 2,457 um
 
 2. Records
 ==========
@@ -142,4 +169,5 @@ The records below give the tool's lines, the diagnosis and what followed.
 * ``2026-12-25_top_redesign.rst``: the redesigned top through global route, its
   candidates and the hub's congestion picture.
 * ``2026-12-25_top_signoff2.rst``: the redesigned top's first whole run.
+* ``2026-12-25_top_signoff3.rst``: the top's runs to SIGNOFF PASS and its own checks.
 * ``2026-12-25_final_netlist_sims.rst``: memory BIST and scan on the final netlists.
