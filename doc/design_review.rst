@@ -43,7 +43,9 @@ The findings are listed below.
      - bench run workload, and the power checks of both levels over its window;
        engine: current density at 1.25 x peak in the own check current-density,
        highest 47.6% of the derated limit, with maps naming the highest strap and
-       via (runs/2026-12-25_engine_signoff.rst); top: run pending
+       via (runs/2026-12-25_engine_signoff.rst); top: own check current-density at
+       1.25 x peak over the window, highest 93.8% of the derated limit
+       (runs/2026-12-25_top_signoff3.rst)
    * - DR-02
      - After a START write every bridge toggle is 1. rst_n alone clears the core's
        toggles, and the core then sees a new request and runs START again. hresetn
@@ -126,9 +128,12 @@ The findings are listed below.
        the port registers and the clock root. The buffer has 40 entries and the latency
        is 27 cycles. Each partial sum waits in a 22-stage delay line while its entry is
        reserved, so an entry is written once, with its sum, and read once, in order,
-       into a 4-deep pixel FIFO. Each entry has its own clock gate.
+       into a 4-deep pixel FIFO. Each entry has its own clock gate. The routed first
+       top then showed the hub's foot crowded (R3.1), and the accumulator moved into a
+       460 um spine.
      - bench runs workload (latency_cycles 27, workload_cycles 32,794) and stalls
-       (px_tready low, no pixel lost), run pending (top density map)
+       (px_tready low, no pixel lost), top placement picture
+       (runs/pictures/monetite_bp_place.png, 3d80238)
    * - DR-10
      - The locked cell limits are 32,000 and 24,000, twice the estimates, so the size
        check would pass a design at up to twice its planned size.
@@ -194,7 +199,9 @@ The findings are listed below.
      - The accumulator moved into a 460 um spine beside its ports and u_ve2's and
        u_ve3's contribution ports. Each cut's nets and tracks are counted in the
        specification (section 7.4), and no cut is used above 62%.
-     - run pending (runs/2026-12-25_top_redesign.rst)
+     - top global route, 0 overflow, no guide over the detour limit
+       (runs/2026-12-25_top_redesign.rst); top SIGNOFF PASS on 3d80238
+       (runs/2026-12-25_top_signoff3.rst)
    * - R3.2
      - Above its 200 um foot the spine was a 120 um channel between u_ve2 and u_ve3
        that took no cells, three times the 40 um allowed for a plain channel, and the
@@ -211,7 +218,7 @@ The findings are listed below.
      - medium
      - The die is as tall as the west leg needs (2,457.00 um) and the area went into
        the spine's width.
-     - floorplan stage outline report; run pending
+     - floorplan stage outline report and own check layout on 3d80238
    * - R3.4
      - The top's IR drop (0.193%) and current density (135% at one Metal1 pin) were
        taken with the grid fed over every TopMetal2 strap, while the specification
@@ -219,7 +226,8 @@ The findings are listed below.
      - high
      - The five taps are the only sources of the sign-off IR analysis, and the grid is
        designed for the current that they carry.
-     - run pending
+     - sign-off ir on 3d80238: 0.496% fed at the five taps; own check
+       current-density passes (runs/2026-12-25_top_signoff3.rst)
    * - R3.5
      - The completion buffer's 40 gated entry clocks took 484 tree buffers and gave the
        slow-corner hold miss (-1.121 ns) and the typical clock slew (352 ps); the read
@@ -227,7 +235,8 @@ The findings are listed below.
      - high
      - Judged on the redesigned floorplan at the tree and at global route before any
        change to the entries' placement or to the RTL.
-     - run pending
+     - sign-off clocks on 3d80238: clock slew 119 ps at typical, hold +0.035 ns;
+       setup +0.103 ns (runs/2026-12-25_top_signoff3.rst)
    * - R6.1
      - The outline used by the top (1,264.80 x 752.22 um) is not derived in the
        specification, and on its first-cut figures the engine would be 55.5 to 59.7%
@@ -242,14 +251,15 @@ The findings are listed below.
      - high
      - The spine is 460 um wide (61%). Dropping the delay line was not taken, because
        the RTL is frozen and the bench covers it.
-     - run pending
+     - top placement, spine 339,000 um2 of rows with 21,464 cells in the gap
+       (own check layout, 565dad5); sign-off slack on 3d80238
    * - R6.3
      - The strip's foot was counted without the 34 view-stream pins of the notch's
        vertical edge, with 192 engine pins instead of 193 and with a TopMetal1 pitch of
        2.28 um instead of 3.28, and came to about 77% instead of 63%.
      - medium
      - The strip is 110 um wide (62% with every net counted).
-     - run pending
+     - own check layout and global route on 3d80238, 0 overflow
    * - R6.4
      - The track table deducted Metal5 straps only over the SRAMs while the power
        section listed Metal5 straps in every top area, and the register channel's
@@ -257,7 +267,7 @@ The findings are listed below.
      - low
      - The power section lists the grid that the flow builds (no Metal5 straps outside
        the SRAMs). The mouth counts 286 nets (62%).
-     - run pending
+     - global route on 3d80238, 0 overflow at 18.5%
    * - R6.5
      - At N = 32 a pass is exactly as long as the next view load, which starts only
        after the last pixel of the pass before has passed the SRAM read stage, so each
@@ -281,20 +291,22 @@ The findings are listed below.
      - medium
      - The budget of section 8.2 takes 0.75 ns of skew and still leaves the top about
        1 ns of its 4.30 ns. No relay register is added.
-     - flat timing own check; run pending
+     - flat timing own check on 3d80238: misses by 0.089 ns from scan_in[1]
+       into u_ve0, listed in signoff/pending; the functional paths pass
    * - R6.8
      - With one point per tap and TopMetal2 straps only horizontal over the engines,
        the hub, register channel and strip draw their current through engine grids or
        a narrow TopMetal1 column in the spine.
      - medium
      - The grid is redesigned for the five-tap feed (R3.4).
-     - run pending
+     - sign-off ir on 3d80238 with the taps as the only sources (0.496%)
    * - R6.9
      - The clock-tree figures came from the first L, and the trunk to u_ve0 now runs
        about 2 mm through the strip.
      - medium
      - The figures are measured again on the redesigned top.
-     - run pending
+     - sign-off clocks on 3d80238 (clock latency 4.07 ns, skew 0.837 ns, port skew
+       0.228 ns)
    * - R6.10
      - The 4-place pixel FIFO is reused exactly every 4 cycles at full rate, so one
        more register in its loop lowers the rate to 0.8 pixels per cycle.

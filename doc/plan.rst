@@ -1011,32 +1011,35 @@ build).
 10. Clock tree
 ==============
 
-The clk root is at the foot of the spine, beside the clk pin. Its trunk runs up the
-spine to the hub. Branches leave it in the spine for u_ve2 and u_ve3, and from the hub
-for u_ve1 and, through the strip, for u_ve0. The clock port's net and every net from it
-to each engine's clk pin take a rule of double width and double spacing on every layer
+The clk root is at the foot of the spine, where a buffer stands beside the clk pin.
+Its trunk runs up the spine to the hub. Branches leave it in the spine for u_ve2 and
+u_ve3, and from the hub for u_ve1 and, through the strip, for u_ve0, whose trunk
+buffers stand in a column of rows along the strip. Each engine's clk pin is driven by
+a buffer of its own in front of the pin. The clock port's net and every net from it to
+each engine's clk pin take a rule of double width and double spacing on every layer
 (clock_trunk), and inside each engine its clk port's net to the first buffer level takes
 the same rule. Below the trunks the nets follow the ordinary rules. At the top the clock
-nets route on Metal4 to TopMetal2, because the hub's lower layers are crowded.
+nets route on Metal4 to TopMetal2, and each clock gate stands at the centre of its
+registers with its first buffer beside it.
 
 Each engine has its own tree from its clk pin. The top-level tree treats the clk pin of
 each engine as a sink with the insertion delay given by the engine timing view, and
 balances its own registers to it. The SRAMs at both levels are clocked about 0.5 ns
-ahead of the logic registers (section 4.2). The hclk and tck trees are small and lie in
-the register channel. Every tree keeps the Liberty fanout limit of 8.
+ahead of the logic registers (section 4.2). The hclk and tck trees are small, each
+with a buffer beside its port. Every tree keeps the Liberty fanout limit of 8.
 
 The measured figures are listed below, at the slow corner, from the engine's signed-off
-build and the top's tree of commit af620bb (placement estimate).
+build and the top's build of commit 3d80238 (tree stage and sign-off).
 
 =========================================  ==============================================
 Figure                                     Value
 =========================================  ==============================================
 Engine registers, mean from the clk pin    2.07 ns at the tree, 1.79 ns in the view
 Engine SRAMs ahead of its registers        0.56 ns
-Top registers, mean from the clk port      4.41 ns
-Engine clk pins at the top                 2.20 to 2.57 ns
-Top table SRAMs ahead of its registers     0.56 ns
-Trunk nets at the top                      24
+Top registers, mean from the clk port      4.07 ns (sign-off)
+Engine clk pins at the top                 2.11 to 2.33 ns (tree stage)
+Clock skew, top registers                  0.837 ns; port registers within 0.228 ns
+Trunk nets at the top                      41 at the tree stage, 42 routed
 =========================================  ==============================================
 
 
