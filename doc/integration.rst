@@ -114,7 +114,10 @@ tck    20 MHz         TAP, pin on the west edge
 =====  =============  ==========================================================
 
 In shift mode every clock runs at 20 MHz. The chip balances its clk tree to the
-insertion delay of the clk pin given by the Liberty view of the block (to be measured).
+insertion delay of the clk pin given by the Liberty view of the block: the mean clock
+arrival at the block's registers is 3.920 ns at slow, 2.501 ns at typical and 1.735 ns
+at fast, from the views of the build of commit 3d80238. The engine's own views give
+1.791, 1.159 and 0.812 ns from its clk pin.
 The I/O budgets of the ports count from the mean clock arrival at the registers inside
 the block. They are given in the Monetite-BP Specification, section 8.1.
 
@@ -190,18 +193,19 @@ stated in the Monetite-BP Interface Specification, section 7.
 --------
 
 Scan mode is entered with test_mode at 1. scan_en is 1 while the chains shift at 20 MHz.
-The block has 14 chains, listed below. Chain lengths are to be measured.
+The block has 14 chains, listed below with their lengths in the final netlist of the
+build of commit 3d80238.
 
-=============  ======  =====================================
-Scan bits      Domain  Chain
-=============  ======  =====================================
-0 and 1        clk     u_ve0
-2 and 3        clk     u_ve1
-4 and 5        clk     u_ve2
-6 and 7        clk     u_ve3
-8 to 12        clk     top-level clk flops
-13             hclk    top-level hclk flops
-=============  ======  =====================================
+=============  ======  =====================================  ==========
+Scan bits      Domain  Chain                                  Length
+=============  ======  =====================================  ==========
+0 and 1        clk     u_ve0                                  818, 819
+2 and 3        clk     u_ve1                                  818, 819
+4 and 5        clk     u_ve2                                  818, 819
+6 and 7        clk     u_ve3                                  818, 819
+8 to 12        clk     top-level clk flops                    924 or 925
+13             hclk    top-level hclk flops                   92
+=============  ======  =====================================  ==========
 
 The TAP's flops are not on any chain, so the TAP can be used during scan test. Every
 SRAM of the block is disabled while scan_en is 1.

@@ -125,3 +125,17 @@ The top's runs are repeated on its new netlist, one command each:
 * Own BIST runs start from zeros alone. The sign-off gatesim covers the random starts.
 * No simulation with delays (SDF). BIST at 140 MHz is timed by static timing in the bist
   mode, not by simulation.
+
+4. Top's final netlist
+======================
+
+On the final netlist of the signed-off top (build of commit 3d80238) the runs below
+were made after its whole sign-off run. ``make check-mbist-top`` ran the mbist and
+mbist_faults entries with all 18 SRAMs behind netlist logic: the mbist run printed "all
+18 fail bits clear" after each of its five runs and the mbist_faults run "fail bits
+0x10008 as expected" (netlist_mbist: top, 2 runs, 2 passed, 0 failed). ``make
+check-scan-flush-top`` shifted every chain in shift mode at 20 MHz: 14 chains of 818 or
+819 (engines), 924 or 925 (clk) and 92 (hclk) flops returned their pattern over 1,783
+cycles, and all 4,714 top-level and 4 x 1,637 engine scan flops are on a chain
+(scan_flush: 19 passed, 0 failed). The BIST fault runner was not run on the top's
+netlist.
