@@ -24,26 +24,28 @@ set block [ord::get_db_block]
 
 # The global route's estimate is shorter than the routed wires, so a few
 # slew, capacitance and hold limits break only once the routes are extracted
-proc routed_misses {} {
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set hold  [sta::worst_slack -min]
-  set setup [sta::worst_slack -max]
-  set bypass [reset_bypass_slack]
+proc routed_figures {} {
+  set figures [dict create \
+    electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    setup [sta::worst_slack -max] hold [sta::worst_slack -min] bypass [reset_bypass_slack]]
   puts [format "STAGE 11_eco     electrical %d setup_wns_ns %.3f hold_wns_ns %.3f reset_bypass_ns %.3f" \
-    $electrical $setup $hold $bypass]
-  return [expr {$electrical > 0 || $hold < 0.0 || $setup < 0.0 || $bypass < 0.0}]
+    {*}[dict values $figures]]
+  return $figures
 }
 
 report_corners 11_eco before
-set misses [routed_misses]
+set routed [routed_figures]
+dict with routed {
+  set misses [expr {$electrical > 0 || $hold < 0.0 || $setup < 0.0 || $bypass < 0.0}]
+}
 
 # An ECO mends the last few misses. Misses beyond a cell's reach come from
 # routes sent round a crowded area, and their repair would reroute a large
 # part of the design: below this slack they are left open and reported.
 set repair_limit -1.0
-if {$misses && [sta::worst_slack -max] < $repair_limit} {
+if {$misses && $setup < $repair_limit} {
   puts [format "STAGE 11_eco     misses left open, worst setup %.3f ns below %.1f ns" \
-    [sta::worst_slack -max] $repair_limit]
+    $setup $repair_limit]
   set misses 0
 }
 
@@ -51,11 +53,9 @@ if {$misses && [sta::worst_slack -max] < $repair_limit} {
 # every build, and sign-off times it in shift mode, where it passes. When it
 # is the only miss the ECO leaves it: each repair of it rerouted about a
 # hundred nets and cost the redesigned top 0.20 to 0.66 ns of setup.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$misses && $electrical == 0 && [sta::worst_slack -min] >= 0.0 && [sta::worst_slack -max] >= 0.0
-    && [reset_bypass_slack] < $repair_limit} {
+if {$misses && $electrical == 0 && $hold >= 0.0 && $setup >= 0.0 && $bypass < $repair_limit} {
   puts [format "STAGE 11_eco     misses left open, reset bypass %.3f ns below %.1f ns" \
-    [reset_bypass_slack] $repair_limit]
+    $bypass $repair_limit]
   set misses 0
 }
 
@@ -106,13 +106,17 @@ proc port_register_clocks {} {
   return $pins
 }
 
+proc mean_arrival {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
 proc early_port_registers {limit} {
   sta::worst_slack -max
   set arrivals [port_register_clocks]
   if {[dict size $arrivals] == 0} {
     return {}
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set mean [mean_arrival $arrivals]
   set early {}
   dict for {pin arrival} $arrivals {
     if {$mean - $arrival > $limit} {
@@ -129,7 +133,7 @@ proc delay_port_registers {pins target} {
   foreach pin $pins {
     for {set buffers 0} {$buffers < 4} {incr buffers} {
       set arrivals [port_register_clocks]
-      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+      set mean [mean_arrival $arrivals]
       if {$mean - [dict get $arrivals $pin] <= $target} {
         break
       }
