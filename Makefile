@@ -93,7 +93,9 @@ define stamp
 endef
 
 sdc_files = $($(1)_SDC) $(wildcard constraints/$(1)/*.sdc)
-rtl_files = $($(1)_RTL_LIST) $(shell grep -v '^\#' $($(1)_RTL_LIST) 2>/dev/null)
+# A list's line "-f LIST" takes in another list, whose files follow
+rtl_files = $($(1)_RTL_LIST) $(shell awk '/^-f /{print $$2; while ((getline line < $$2) > 0) \
+              if (line !~ /^\#/ && line != "") print line; next} !/^\#/ && NF' $($(1)_RTL_LIST) 2>/dev/null)
 common    = $(FLOW)/kit.tcl $(FLOW)/common.tcl $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) \
             $($(1)_BLOCK_LEFS) $($(1)_BLOCK_LIBS) $($(1)_BLOCK_VIEWS)
 
@@ -144,7 +146,8 @@ $(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb FORCE
 	$(call stamp,$< $(call common,$*) $(FLOW)/abstract.tcl,threads=$(THREADS))
 
 $(BUILD)/%/stamps/views: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$< $(BUILD)/$*/final.spef $(call common,$*) $(FLOW)/views.tcl,threads=$(THREADS))
+	$(call stamp,$< $(BUILD)/$*/final.spef $(call common,$*) $(FLOW)/views.tcl $(FLOW)/view_tables.py,\
+	  threads=$(THREADS))
 
 # The top's floorplan places the engines from their abstract, its later
 # stages read the engine's fast view too, and its GDS holds the engine's

@@ -248,3 +248,9 @@ SDC        constraints for the func, bist and shift modes
 
 The views of the top are the ones that the chip uses. The views of the engine serve the
 build of the top and any flat timing of the two levels together.
+
+Each Liberty view gives an input's setup and hold as a table over the input's
+transition, from 0 to 3.2 ns, and each value includes the on-chip variation of the
+constraints (late data and early clock inside the level for setup, the reverse for
+hold). A parent can derate a view's delay arcs but not its checks, so the checks carry
+it themselves. The delay arcs are written without derating, at an ideal input edge.

@@ -18,12 +18,35 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 
 proc read_libraries {} {
-  global kit_slow_lib kit_sram_slow_lib
-  read_liberty $kit_slow_lib
-  read_liberty $kit_sram_slow_lib
-  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+  foreach lib [concat [corner_libraries slow] [block_libraries slow]] {
     read_liberty $lib
   }
+}
+
+# Cell and SRAM views of one corner (slow, typ or fast)
+proc corner_libraries {corner} {
+  global kit_slow_lib kit_sram_slow_lib kit_typ_lib kit_sram_typ_lib kit_fast_lib kit_sram_fast_lib
+  set libraries [dict create \
+    slow [list $kit_slow_lib $kit_sram_slow_lib] \
+    typ  [list $kit_typ_lib  $kit_sram_typ_lib] \
+    fast [list $kit_fast_lib $kit_sram_fast_lib]]
+  if {![dict exists $libraries $corner]} {
+    utl::error FLW 120 "Corner $corner is not slow, typ or fast."
+  }
+  return [dict get $libraries $corner]
+}
+
+# Hardened blocks' views of one corner, each beside its slow view
+proc block_libraries {corner} {
+  set libraries {}
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    set corner_lib [regsub {_slow\.lib$} $lib _$corner.lib]
+    if {$corner_lib eq $lib && $corner ne "slow" || ![file exists $corner_lib]} {
+      utl::error FLW 122 "Block view $lib has no $corner view beside it."
+    }
+    lappend libraries $corner_lib
+  }
+  return $libraries
 }
 
 proc read_physical_views {} {
@@ -55,11 +78,14 @@ proc read_constraints {sdc} {
     utl::error FLW 2 "$sdc gave $warnings warnings while it was read."
   }
 
-  # On-chip variation of the specification, on cells and nets
+  set_variation
+  source $kit_platform/setRC.tcl
+}
+
+# On-chip variation of the specification, on cells and nets
+proc set_variation {} {
   set_timing_derate -early 0.95
   set_timing_derate -late  1.05
-
-  source $kit_platform/setRC.tcl
 }
 
 proc load_stage {database} {

@@ -11,19 +11,16 @@ source $::env(FLOW_DIR)/common.tcl
 
 # A hardened block gives its fast view beside its slow one
 proc read_corner_libraries {} {
-  global kit_slow_lib kit_sram_slow_lib kit_fast_lib kit_sram_fast_lib
   define_corners slow fast
-  read_liberty -corner slow $kit_slow_lib
-  read_liberty -corner slow $kit_sram_slow_lib
-  read_liberty -corner fast $kit_fast_lib
-  read_liberty -corner fast $kit_sram_fast_lib
-  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
-    set fast_lib [regsub {_slow\.lib$} $lib _fast.lib]
-    if {$fast_lib eq $lib || ![file exists $fast_lib]} {
-      utl::error FLW 70 "Block view $lib has no fast view beside it."
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
     }
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $fast_lib
+  }
+  foreach corner {slow fast} {
+    foreach lib [block_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -84,6 +81,14 @@ proc repair_reset_bypass {setup_margin} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Misses far beyond a cell's reach come from nets that the router sent round
+# a crowded area, and their repair cannot be routed incrementally: on the top,
+# one net of 0.81 pF went 4 mm round the hub's foot (setup -5.9 ns), and the
+# incremental route after repair did not converge. Below this setup slack in
+# ns, global route leaves repair to the ECO stage, and the ECO leaves the miss
+# open and reports it.
+set repair_limit -1.0
 
 # Slew and capacitance with every input free, then setup, the reset bypass
 # and hold, each with its margin in ns (slew and capacitance in percent)

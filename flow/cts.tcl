@@ -12,7 +12,6 @@ set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
 # Clock gates
@@ -75,10 +74,13 @@ set_propagated_clock [all_clocks]
 # the port's outside driver or the weak gate drove the long wire to them (625
 # ps of slew at typical on the first buffer of tck, 238 ps on a gate's
 # output 250 um from its buffer).
-proc move_beside {inst x y} {
+proc inside_core {x y} {
   set core [[ord::get_db_block] getCoreArea]
-  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+
+proc move_beside {inst x y} {
+  $inst setLocation {*}[inside_core $x $y]
 }
 
 if {[info exists clock_roots_at_drivers] && $clock_roots_at_drivers} {
@@ -87,8 +89,7 @@ if {[info exists clock_roots_at_drivers] && $clock_roots_at_drivers} {
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       set box [$bterm getBBox]
-      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
-      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+      lassign [inside_core [$box xCenter] [$box yCenter]] x y
       insert_buffer -buffer_cell $clock_root_buffer -net [[$bterm getNet] getName] \
         -buffer_name clock_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
@@ -304,9 +305,7 @@ while {$lead < $sram_lead_target - $sram_lead_tolerance} {
   foreach branch $branches head $heads {
     # The tree builder leaves its buffers unlegalized, a few of them off the
     # core, so the chain buffer's place is kept inside it
-    lassign [[[lindex $head 0] getInst] getLocation] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    lassign [inside_core {*}[[[lindex $head 0] getInst] getLocation]] x y
     set load_pins {}
     foreach iterm $head {
       lappend load_pins [pin_of $iterm]

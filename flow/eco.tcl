@@ -39,10 +39,7 @@ dict with routed {
   set misses [expr {$electrical > 0 || $hold < 0.0 || $setup < 0.0 || $bypass < 0.0}]
 }
 
-# An ECO mends the last few misses. Misses beyond a cell's reach come from
-# routes sent round a crowded area, and their repair would reroute a large
-# part of the design: below this slack they are left open and reported.
-set repair_limit -1.0
+# An ECO mends the last few misses, down to the repair limit of corners.tcl
 if {$misses && $setup < $repair_limit} {
   puts [format "STAGE 11_eco     misses left open, worst setup %.3f ns below %.1f ns" \
     $setup $repair_limit]
@@ -231,7 +228,7 @@ if {$misses || [llength $early] > 0} {
   # An antenna round has placed fill already
   set rounds [route_in_detail 11_eco]
   remove_fillers
-  filler_placement $fill_cells
+  filler_placement $kit_fill_cells
   global_connect
 
   if {![design_is_routed]} {

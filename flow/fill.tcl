@@ -12,11 +12,8 @@ load_corner_stage 8_grt.odb 1
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) in its
-# DRC deck. Placed before detailed routing, the router sees their rails.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-filler_placement $fill_cells
+# Placed before detailed routing, the router sees the fill's rails
+filler_placement $kit_fill_cells
 check_placement -verbose
 global_connect
 
@@ -27,7 +24,7 @@ global_connect
 check_supplies 1
 set fillers 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+  if {[lsearch -exact $kit_fill_cells [[$inst getMaster] getName]] >= 0} {
     incr fillers
   }
 }

@@ -16,24 +16,11 @@ set output $::env(OUTPUT)
 # The SDC counts its port budgets from the register nearest the mean clock
 # arrival at every corner, so all three corners and their parasitics are
 # loaded before it is read.
-set kit_typ_lib      $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set kit_sram_typ_lib $kit_sram/lib/${kit_sram_cell}_typ_1p20V_25C.lib
-set cell_libs [dict create \
-  slow [list $kit_slow_lib $kit_sram_slow_lib] \
-  typ  [list $kit_typ_lib  $kit_sram_typ_lib] \
-  fast [list $kit_fast_lib $kit_sram_fast_lib]]
-
-define_corners {*}[dict keys $cell_libs]
-dict for {corner libs} $cell_libs {
-  foreach lib $libs {
+set corners {slow typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [corner_libraries $corner] [block_libraries $corner]] {
     read_liberty -corner $corner $lib
-  }
-  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
-    set corner_lib [regsub {_slow\.lib$} $lib _$corner.lib]
-    if {![file exists $corner_lib]} {
-      utl::error FLW 130 "Block view $corner_lib is missing."
-    }
-    read_liberty -corner $corner $corner_lib
   }
 }
 read_db $results/final.odb

@@ -13,11 +13,13 @@ set kit_sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set kit_tech_lef  $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lef  $kit_platform/lef/sg13g2_stdcell.lef
 set kit_slow_lib  $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set kit_typ_lib   $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set kit_fast_lib  $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set kit_sram_cell     RM_IHPSG13_1P_256x32_c2_bm_bist
 set kit_sram_lef      $kit_sram/lef/$kit_sram_cell.lef
 set kit_sram_slow_lib $kit_sram/lib/${kit_sram_cell}_slow_1p08V_125C.lib
+set kit_sram_typ_lib  $kit_sram/lib/${kit_sram_cell}_typ_1p20V_25C.lib
 set kit_sram_fast_lib $kit_sram/lib/${kit_sram_cell}_fast_1p32V_m55C.lib
 
 # ------------------------------------------------------------------------------
@@ -30,6 +32,10 @@ set kit_tie_low      {sg13g2_tielo L_LO}
 set kit_buffer       {sg13g2_buf_1 A X}
 set kit_clock_gate   sg13g2_slgcp_1
 set kit_driver       sg13g2_buf_4
+
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) in its
+# DRC deck
+set kit_fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The kit platform's list. Clock gates come from synthesis and the RTL alone.
 set kit_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

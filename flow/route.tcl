@@ -3,8 +3,6 @@
 # Detailed routing with antenna repair rounds
 # ==============================================================================
 
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
 proc antenna_nets {file} {
   set handle [open $file]
   set nets [regexp -all -inline -line {^Net: \S+} [read $handle]]
@@ -18,7 +16,7 @@ proc antenna_nets {file} {
 # diodes go in. After detailed routing the repair takes one pass a round.
 # Returns the number of antenna rounds.
 proc route_in_detail {stage} {
-  global reports results fill_cells
+  global reports results kit_fill_cells
   set route_options [list -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter 64]
   detailed_route {*}$route_options
 
@@ -33,7 +31,7 @@ proc route_in_detail {stage} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_placement
-    filler_placement $fill_cells
+    filler_placement $kit_fill_cells
     global_connect
     detailed_route {*}$route_options
     incr rounds

@@ -9,12 +9,24 @@ source $::env(FLOW_DIR)/kit.tcl
 set design      $::env(DESIGN)
 set netlist     $::env(RESULT)
 set reports     $::env(REPORTS)
-set rtl_files   {}
-foreach line [split [read [open $::env(RTL_LIST)]] "\n"] {
-  if {[string trim $line] ne "" && ![string match "#*" $line]} {
-    lappend rtl_files [string trim $line]
+# A line "-f LIST" takes in another list's files
+proc read_list {list} {
+  set files {}
+  set handle [open $list]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    } elseif {[regexp {^-f\s+(\S+)$} $line -> included]} {
+      lappend files {*}[read_list $included]
+    } else {
+      lappend files $line
+    }
   }
+  close $handle
+  return $files
 }
+set rtl_files [read_list $::env(RTL_LIST)]
 set black_boxes [split [string trim $::env(BLACK_BOXES)]]
 
 # ------------------------------------------------------------------------------
