@@ -104,6 +104,39 @@ proc route_globally {label} {
   return [list $usage $overflow]
 }
 
+# Repair under the incremental route, then legalization
+proc repair_and_route {report} {
+  global setup_margin hold_margin slew_margin cap_margin
+  global_route -start_incremental
+  repair_all $setup_margin $hold_margin $slew_margin $cap_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+}
+
+# On the top, once the engines' views tabled their input checks, hold repair
+# under the incremental route stopped on a gcell edge in the strip beside
+# u_ve1 whose usage had wrapped (GRT-0228, usage 65535). It did so as well
+# with the trunk nets' rule taken off and with the trunk cells locked. Where
+# a level sets repair_without_incremental_route, repair reads the global
+# route's parasitics with no incremental route, and the whole design is
+# routed again after legalization.
+proc repair_then_route {label} {
+  global setup_margin hold_margin slew_margin cap_margin
+  estimate_parasitics -global_routing
+  repair_all $setup_margin $hold_margin $slew_margin $cap_margin
+  detailed_placement
+  route_globally $label
+}
+
+proc repair_at_global_route {label} {
+  global reports repair_without_incremental_route
+  if {[info exists repair_without_incremental_route] && $repair_without_incremental_route} {
+    repair_then_route $label
+  } else {
+    repair_and_route $reports/8_grt_congestion_$label.rpt
+  }
+}
+
 lassign [route_globally first] usage overflow
 estimate_parasitics -global_routing
 report_corners 8_grt before
@@ -121,20 +154,10 @@ set hold_margin  0.08
 set slew_margin  20
 set cap_margin   20
 
-# Misses far beyond a cell's reach come from nets that the router sent round
-# a crowded area, and their repair cannot be routed incrementally: on the top,
-# one net of 0.81 pF went 4 mm round the hub's foot (setup -5.9 ns), and the
-# incremental route after repair did not converge. Below this slack the
-# stage leaves repair to the ECO stage on the routed design.
-set repair_limit -1.0
-
 if {[sta::worst_slack -max] < $repair_limit} {
   puts [format "STAGE 8_grt repair left to the ECO stage, worst setup %.3f ns" [sta::worst_slack -max]]
 } else {
-  global_route -start_incremental
-  repair_all $setup_margin $hold_margin $slew_margin $cap_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
+  repair_at_global_route repair
 
   # The whole design is routed again for the overflow of the stage. Its new
   # routes can lose a few picoseconds, which a second pass takes back.
@@ -143,10 +166,7 @@ if {[sta::worst_slack -max] < $repair_limit} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || $electrical > 0
       || [reset_bypass_slack] < 0.0} {
-    global_route -start_incremental
-    repair_all $setup_margin $hold_margin $slew_margin $cap_margin
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_hold.rpt
+    repair_at_global_route hold
   }
 }
 

@@ -26,6 +26,10 @@ set trunk_blocks {u_ve0 u_ve1 u_ve2 u_ve3}
 set clock_gates_to_loads   1
 set clock_roots_at_drivers 1
 
+# Repair at global route runs without the incremental route, and the whole
+# design is routed again after it (flow/global_route.tcl)
+set repair_without_incremental_route 1
+
 # Clock tree buffers. With sg13g2_buf_16 alone, the tree's 1,582 buffers
 # (71,000 um2) fell among the accumulator's flops at the hub's foot, filled
 # it to 99% and moved cells 17 um on average.
