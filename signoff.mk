@@ -62,5 +62,9 @@ signoff-handoff:
 # Own checks
 # ------------------------------------------------------------------------------
 
-signoff-%:
+# A static pattern: make applies no plain pattern rule to a phony target, and
+# the steps would then pass without running
+SIGNOFF_CHECKS := $(filter-out engine-flow engine-signoff top-flow top-signoff handoff,$(SIGNOFF_STEPS))
+
+$(addprefix signoff-,$(SIGNOFF_CHECKS)): signoff-%:
 	$(CI_MAKE) check-$*
