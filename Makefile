@@ -136,7 +136,8 @@ $(BUILD)/%/stamps/10_route: $(BUILD)/%/9_fill.odb FORCE
 
 $(BUILD)/%/stamps/11_eco: $(BUILD)/%/10_route.odb FORCE
 	$(call stamp,$< $(call common,$*) $(FLOW)/corners.tcl $(FLOW)/route.tcl $(FLOW)/extract.tcl \
-	  $(FLOW)/eco_extract.tcl $(FLOW)/eco.tcl,threads=$(THREADS))
+	  $(FLOW)/eco_extract.tcl $(FLOW)/eco.tcl $(FLOW)/trunk_rule.tcl $(FLOW)/trunk_rule.py \
+	  $(FLOW)/trunk_drc.tcl,threads=$(THREADS))
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/11_eco.odb FORCE
 	$(call stamp,$< $(call common,$*) $(FLOW)/corners.tcl $(FLOW)/extract.tcl $(FLOW)/final.tcl \
@@ -197,6 +198,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/stamps/10_route
 
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run_openroad,$*,11_eco,$(FLOW)/eco.tcl)
+	$(call run_openroad,$*,11_eco_trunk,$(FLOW)/trunk_rule.tcl)
 
 # The final stage also streams the GDS, so its outputs are made together
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds: \
