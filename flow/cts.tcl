@@ -146,12 +146,14 @@ proc clock_tree_children {net} {
   return $children
 }
 
-proc clock_tree_nets {} {
+proc clock_tree_nets {{clock_names clk}} {
   set block [ord::get_db_block]
   set nets {}
   set queue {}
-  foreach source [get_property [get_clocks clk] sources] {
-    lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+  foreach clock [get_clocks $clock_names] {
+    foreach source [get_property $clock sources] {
+      lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+    }
   }
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
@@ -160,6 +162,11 @@ proc clock_tree_nets {} {
     lappend queue {*}[clock_tree_children $net]
   }
   return $nets
+}
+
+# The timing pin of a database pin
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 # The net that drives a pin, and the one that drives that net's driver
@@ -180,9 +187,62 @@ proc upstream_net {net} {
 # Fanout
 # ------------------------------------------------------------------------------
 
-set tree_nets [clock_tree_nets]
+# Where a tree's sinks lie closer together than the buffer distance, the tree
+# builder places no buffer on its inner levels, and the root drives the leaf
+# buffers directly: on one top build the root of tck's tree drove 16. Such a
+# net's loads are split into groups of at most 8 by place, each behind a new
+# buffer of the driver's cell at the group's centre, so that every load gains
+# the same stage.
+proc split_clock_fanout {net} {
+  global dbu
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    return 0
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  set box [$net getTermBBox]
+  set by [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {
+    list [lindex [[$iterm getInst] getLocation] $by] $iterm
+  }]]
+  set cell [[$driver getMaster] getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      lappend pins [pin_of $iterm]
+    }
+    lassign [inside_core [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]] x y
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -buffer_name clock_split \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $groups
+}
+
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set split 0
+foreach net [clock_tree_nets $clock_names] {
+  incr split [split_clock_fanout $net]
+}
+puts "STAGE 6_cts clock_split_buffers $split"
+
 set widest 0
-foreach net $tree_nets {
+foreach net [clock_tree_nets $clock_names] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -194,6 +254,7 @@ foreach net $tree_nets {
     utl::warn FLW 80 "Clock net [$net getName] drives $loads pins."
   }
 }
+set tree_nets [clock_tree_nets]
 puts "STAGE 6_cts tree_nets [llength $tree_nets] widest_fanout $widest"
 if {$widest > 8} {
   utl::error FLW 81 "The clock tree breaks the fanout limit of 8."
@@ -264,10 +325,6 @@ foreach net $sram_nets {
 puts "STAGE 6_cts sram_clock_pins [llength $sram_pins] sram_path_nets [llength $sram_nets] register_branches [llength $branches]"
 foreach branch $branches {
   puts "STAGE 6_cts branch [lindex $branch 0] loads [llength [lindex $branch 1]]"
-}
-
-proc pin_of {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 # Lead of the SRAMs over the registers' mean arrival, in ns at one corner

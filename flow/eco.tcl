@@ -15,7 +15,13 @@ exec openroad -no_init -exit $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stde
 load_corner_stage 10_route.odb 1
 read_corner_parasitics 11_eco_routed
 set_routing
-set_dont_use $kit_dont_use
+
+# Repair sizes its new buffers on estimates of nets that are routed only
+# afterwards. On one top build it put sg13g2_buf_1 wire buffers on a table
+# SRAM's data nets and on an engine input net, which once routed drove 413 um
+# (0.97 ns of slew at the SRAM, limit 0.60) and 344 fF (limit 300). The ECO
+# leaves that cell out.
+set_dont_use [concat $kit_dont_use sg13g2_buf_1]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
