@@ -13,7 +13,8 @@ which added cases R5.1 to R5.5. The routed first top showed cases R3.1 to R3.5, 
 redesigned top floorplan, with the as-built engine port geo_center, the delay-line
 completion buffer and the engine ports without relay registers, was reviewed against
 the requirements and the specification alone, which added cases R6.1 to R6.10. The
-table is kept up to date as tests and runs land.
+closure runs of the redesigned top and the first run of ``make signoff`` from a clean
+checkout added cases R7.1 to R7.4. The table is kept up to date as tests and runs land.
 Bench runs are named as the testbench names them, and "run pending" marks a covering run
 that does not exist yet.
 
@@ -314,3 +315,46 @@ The findings are listed below.
      - No change. The specification states the exact depth, and the workload run
        measures the rate.
      - bench run workload, FIGURE workload_cycles 32,794
+   * - R7.1
+     - The engine's timing views gave each input's setup and hold as one number taken at
+       an ideal edge, without the on-chip variation inside the engine. The flat timing
+       of the top on 3d80238 missed by 0.089 ns from scan_in[1] into u_ve0's first scan
+       flop, where the hierarchical run read +0.462 ns: the top drove the pin with a
+       1.65 ns edge, which cost the engine's first cell (a hold delay cell) 0.58 ns,
+       and the 5% derating inside the engine cost 0.15 ns.
+     - high
+     - Each view gives its checks as tables over the input's transition (0 to 3.2 ns)
+       and adds what the variation takes from each input's slack. The same path then
+       reads -0.140 ns through the view, against -0.089 ns flat, and the top's flow
+       repairs it.
+     - own check flat-timing-top and sign-off of the top on the release build
+       (runs/2026-12-26_release.rst)
+   * - R7.2
+     - The detailed router reaches each pin of a net on a non-default rule at the
+       default width, within three track pitches of the pin's access points. On 3d80238,
+       18 of the top's 42 trunk nets and the engine's clk net had such tapers of up to
+       2.9 um, while the specification asks for the double rule end to end. OpenROAD
+       has no setting for it.
+     - medium
+     - A step after the ECO rewrites every trunk wire with the rule on each path above
+       Metal1 and keeps the result only if the router's DRC, run round every rewritten
+       path, finds no new marker. The trunk check allows the default width only on
+       Metal1 at a cell's pin, and fails a planted taper.
+     - own checks clock-trunks-engine, clock-trunks-top and clock-trunks-faults; DRC of
+       both levels' sign-off on the release build
+   * - R7.3
+     - The first run of ``make signoff`` from a clean checkout (fd83a26) passed every own
+       check in 0 s: their steps were phony targets of a plain pattern rule, which make
+       does not apply, so none ran.
+     - high
+     - The steps are a static pattern rule, which make applies to phony targets.
+     - the release run's step times (runs/2026-12-26_release.rst)
+   * - R7.4
+     - With the tabled views, hold repair at global route on the top stopped the
+       incremental route on a gcell edge in the strip beside u_ve1 whose usage had
+       wrapped (GRT-0228, usage 65535), also with the trunk nets' rule taken off and
+       with the trunk cells locked.
+     - medium
+     - The top repairs at global route on the global route's parasitics without the
+       incremental route, and routes the whole design again after legalization.
+     - top global route stage on the release build
