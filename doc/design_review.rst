@@ -327,8 +327,8 @@ The findings are listed below.
        and adds what the variation takes from each input's slack. The same path then
        reads -0.140 ns through the view, against -0.089 ns flat, and the top's flow
        repairs it.
-     - own check flat-timing-top and sign-off of the top on the release build
-       (runs/2026-12-26_release.rst)
+     - own check flat-timing-top on the top of f6c7399: setup +0.185 ns, hold
+       +0.016 ns (runs/2026-12-26_release.rst)
    * - R7.2
      - The detailed router reaches each pin of a net on a non-default rule at the
        default width, within three track pitches of the pin's access points. On 3d80238,
@@ -339,16 +339,18 @@ The findings are listed below.
      - A step after the ECO rewrites every trunk wire with the rule on each path above
        Metal1 and keeps the result only if the router's DRC, run round every rewritten
        path, finds no new marker. The trunk check allows the default width only on
-       Metal1 at a cell's pin, and fails a planted taper.
-     - own checks clock-trunks-engine, clock-trunks-top and clock-trunks-faults; DRC of
-       both levels' sign-off on the release build
+       Metal1 at a cell's pin, and fails a planted taper. On the top the rewrite drew
+       Metal2 spacing errors and shorts into the engines' obstructions that the
+       router's DRC did not show, so it runs on the engine alone; the top stays open.
+     - engine: own check clock-trunks-engine and sign-off DRC in the make signoff of
+       36c3ffa; top: open, clock-trunks-top fails on f6c7399 (19 of 45 nets)
    * - R7.3
      - The first run of ``make signoff`` from a clean checkout (fd83a26) passed every own
        check in 0 s: their steps were phony targets of a plain pattern rule, which make
        does not apply, so none ran.
      - high
      - The steps are a static pattern rule, which make applies to phony targets.
-     - the release run's step times (runs/2026-12-26_release.rst)
+     - the step times of the make signoff of 36c3ffa (runs/2026-12-26_release.rst)
    * - R7.4
      - With the tabled views, hold repair at global route on the top stopped the
        incremental route on a gcell edge in the strip beside u_ve1 whose usage had
@@ -357,4 +359,5 @@ The findings are listed below.
      - medium
      - The top repairs at global route on the global route's parasitics without the
        incremental route, and routes the whole design again after legalization.
-     - top global route stage on the release build
+     - top global route stage in the make signoff of 36c3ffa (0 overflow, setup
+       -0.182 ns in the flow's mode with scan_en free, +0.109 ns functional)

@@ -99,6 +99,13 @@ beside them for more than 50 um, as rule TM2.bR of the PDK requires.
 The static IR drop of the block is at most 2% per rail at 1.25 times peak power, counted
 from its taps. The drop in the chip's grid up to the taps is outside that figure.
 
+At each tap the chip must provide a TopMetal2 connection over the pin's full width,
+1.20 V nominal on VDD and 0 V on VSS at the pin, and the current above with margin. On
+the build of f6c7399 at 1.25 times peak power (runs/2026-12-26_power_maps.rst), the most
+loaded tap is the west tap at u_ve1: its TopMetal2 line carries 13.4 mA, and its
+busiest via array of 2 cuts 3.63 mA (30% of the derated limit read per via, 37% read per um2 of
+cut), and the block's own worst drop is 7.38 mV (0.62%).
+
 
 5. Clocks
 =========

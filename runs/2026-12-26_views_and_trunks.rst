@@ -97,6 +97,12 @@ the routed databases of fd83a26 (18 of 42 top nets, and the engine's clk net), f
 planted taper (tests/clock_trunks/taper.py: "1 Metal2 segments 0.2 um wide < 0.4") and
 passes the rewritten top (42 of 42).
 
+Sign-off's DRC of the rewritten top of fd83a26, started in the same trial, failed
+(M2.b 5, M2.e 2, besides offgrid Metal1 pin markers of that scratch stream), and its
+result was not read before the rewrite was committed. The make signoff of 36c3ffa then
+failed the top on the same cause (runs/2026-12-26_release.rst), and since f6c7399 the
+rewrite runs on the engine alone.
+
 5. make signoff
 ===============
 
