@@ -80,24 +80,15 @@ def encode(net, records):
     junctions = {}
     for record in records:
         kind = record[0]
+        # A path's rule is a last argument only where it has one
+        rule = [record[-1]] if kind in PATHS and record[-1] else []
         if kind == "PATH":
-            _, layer, wire_type, rule = record
-            encoder.newPath(layer, wire_type, rule) if rule else encoder.newPath(layer, wire_type)
+            encoder.newPath(record[1], record[2], *rule)
         elif kind == "JUNCTION":
-            _, old, _, wire_type, rule = record
-            encoder.newPath(junctions[old], wire_type, rule) if rule else encoder.newPath(junctions[old], wire_type)
-        elif kind == "SHORT":
-            _, old, layer, wire_type, rule = record
-            if rule:
-                encoder.newPathShort(junctions[old], layer, wire_type, rule)
-            else:
-                encoder.newPathShort(junctions[old], layer, wire_type)
-        elif kind == "VWIRE":
-            _, old, layer, wire_type, rule = record
-            if rule:
-                encoder.newPathVirtualWire(junctions[old], layer, wire_type, rule)
-            else:
-                encoder.newPathVirtualWire(junctions[old], layer, wire_type)
+            encoder.newPath(junctions[record[1]], record[3], *rule)
+        elif kind in ("SHORT", "VWIRE"):
+            start = encoder.newPathShort if kind == "SHORT" else encoder.newPathVirtualWire
+            start(junctions[record[1]], record[2], record[3], *rule)
         elif kind == "POINT":
             junctions[record[1]] = encoder.addPoint(*record[2])
         elif kind == "TECH_VIA":

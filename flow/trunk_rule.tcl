@@ -42,16 +42,18 @@ proc markers {file} {
   close $handle
   return $lines
 }
+set before_markers [markers $before]
+set after_markers  [markers $after]
 set new {}
-foreach marker [markers $after] {
-  if {[lsearch -exact [markers $before] $marker] < 0} {
+foreach marker $after_markers {
+  if {[lsearch -exact $before_markers $marker] < 0} {
     lappend new $marker
   }
 }
 
 if {[llength $new] == 0} {
   file rename -force $widened $ecodb
-  puts "STAGE 11_eco     trunk_rule kept drc_markers_before [llength [markers $before]] after [llength [markers $after]]"
+  puts "STAGE 11_eco     trunk_rule kept drc_markers_before [llength $before_markers] after [llength $after_markers]"
 } else {
   file delete $widened
   puts "STAGE 11_eco     trunk_rule dropped new_drc_markers [llength $new]"
