@@ -43,13 +43,6 @@ monetite_bp_BLOCK_LIBS     := $(ENGINE_LIB)
 monetite_bp_BLOCK_VIEWS    := $(ENGINE_VIEWS)
 monetite_bp_BLOCK_GDS      := $(BUILD)/$(ENGINE)/final.gds
 
-# The trunk rule's rewrite of the router's tapers (flow/trunk_rule.tcl). On
-# the top it drew Metal2 spacing errors (M2.b) that the router's DRC did not
-# show, and shorts into the engines' obstructions at their clk pins, so the
-# top keeps the router's tapers.
-bp_view_engine_TRUNK_RULE  := 1
-monetite_bp_TRUNK_RULE     := 0
-
 # Registers with a common enable get a clock gate from this width on
 CLOCK_GATE_MIN_WIDTH ?= 8
 
@@ -143,8 +136,8 @@ $(BUILD)/%/stamps/10_route: $(BUILD)/%/9_fill.odb FORCE
 
 $(BUILD)/%/stamps/11_eco: $(BUILD)/%/10_route.odb FORCE
 	$(call stamp,$< $(call common,$*) $(FLOW)/corners.tcl $(FLOW)/route.tcl $(FLOW)/extract.tcl \
-	  $(FLOW)/eco_extract.tcl $(FLOW)/eco.tcl $(FLOW)/trunk_rule.tcl $(FLOW)/trunk_rule.py \
-	  $(FLOW)/trunk_drc.tcl,threads=$(THREADS) trunk_rule=$($*_TRUNK_RULE))
+	  $(FLOW)/eco_extract.tcl $(FLOW)/eco.tcl $(FLOW)/trunk_rule.tcl \
+	  $(FLOW)/trunk_rule.py,threads=$(THREADS))
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/11_eco.odb FORCE
 	$(call stamp,$< $(call common,$*) $(FLOW)/corners.tcl $(FLOW)/extract.tcl $(FLOW)/final.tcl \
@@ -205,7 +198,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/stamps/10_route
 
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run_openroad,$*,11_eco,$(FLOW)/eco.tcl)
-	$(if $(filter 1,$($*_TRUNK_RULE)),$(call run_openroad,$*,11_eco_trunk,$(FLOW)/trunk_rule.tcl))
+	$(call run_openroad,$*,11_eco_trunk,$(FLOW)/trunk_rule.tcl)
 
 # The final stage also streams the GDS, so its outputs are made together
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds: \

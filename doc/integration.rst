@@ -120,6 +120,11 @@ hclk   70 MHz         AHB-Lite fabric, pin on the west edge
 tck    20 MHz         TAP, pin on the west edge
 =====  =============  ==========================================================
 
+The clk pin is 0.4 um wide on Metal2, twice the layer's width, so that the chip's clock
+trunk can meet it on the same double width and spacing that the block's trunk keeps
+from the pin inward. The pin lies 0.72 um deep from the south edge, and no other pin
+lies within 2 um of it along that edge.
+
 In shift mode every clock runs at 20 MHz. The chip balances its clk tree to the
 insertion delay of the clk pin given by the Liberty view of the block: the mean clock
 arrival at the block's registers is 3.920 ns at slow, 2.501 ns at typical and 1.735 ns

@@ -672,7 +672,10 @@ apart, with their pins facing south into the hub. The loader takes the rest of t
 at the inner corner.
 
 The pins of the top lie on the edges listed below. Each pin is 0.2 um wide and 0.8 um
-deep, which meets the 0.144 um2 minimum area of Metal2 and Metal3.
+deep, which meets the 0.144 um2 minimum area of Metal2 and Metal3. The clk pin of each
+level is 0.4 um wide, the width of the clock trunk's rule, so that the trunk keeps its
+rule across the edge, and the pin placer keeps every other pin 2 um from it along the
+edge. The pin placer's pins (clk among them) are 0.72 um deep.
 
 .. list-table::
    :header-rows: 1
