@@ -331,19 +331,24 @@ The findings are listed below.
        +0.016 ns (runs/2026-12-26_release.rst)
    * - R7.2
      - The detailed router reaches each pin of a net on a non-default rule at the
-       default width, within three track pitches of the pin's access points. On 3d80238,
-       18 of the top's 42 trunk nets and the engine's clk net had such tapers of up to
-       2.9 um, while the specification asks for the double rule end to end. OpenROAD
-       has no setting for it.
+       default width and the default spacing, within three track pitches of the pin's
+       access points. On 3d80238, 18 of the top's 42 trunk nets and the engine's clk
+       net had such tapers of up to 2.9 um, while the specification asks for the
+       double rule end to end. OpenROAD has no setting for it. A first rewrite onto
+       the rule (5eab912) drew Metal3 shorts into the engines' obstructions at their
+       0.2 um clk pins and a Metal2 spacing error on the top, which the router's DRC
+       did not show: the router reads a regular wire at the default width.
      - medium
-     - A step after the ECO rewrites every trunk wire with the rule on each path above
-       Metal1 and keeps the result only if the router's DRC, run round every rewritten
-       path, finds no new marker. The trunk check allows the default width only on
-       Metal1 at a cell's pin, and fails a planted taper. On the top the rewrite drew
-       Metal2 spacing errors and shorts into the engines' obstructions that the
-       router's DRC did not show, so it runs on the engine alone; the top stays open.
-     - engine: own check clock-trunks-engine and sign-off DRC in the make signoff of
-       36c3ffa; top: open, clock-trunks-top fails on f6c7399 (19 of 45 nets)
+     - A step after the ECO on both levels widens every trunk path above Metal1,
+       moves a wire that stands out of a block's pin onto the pin's centre line,
+       measures every trunk shape against every other shape on its layer, and routes
+       each net within the rule's spacing again while the trunk nets are held as
+       special wires inside keep-outs. The clk pin of each level is 0.4 um wide, with
+       no other pin within 2 um. The trunk check measures the rule's spacing too, and
+       fails a planted taper and another net's wire at the kit's minimum spacing.
+     - own check clock-trunks on both levels in the clean make signoff of 34eab3b:
+       engine 1 of 1, top 45 of 45 (44 nets widened, 6 nets routed again, 4 segments
+       moved onto their pins); runs/2026-12-26_trunk_clearance.rst
    * - R7.3
      - The first run of ``make signoff`` from a clean checkout (fd83a26) passed every own
        check in 0 s: their steps were phony targets of a plain pattern rule, which make

@@ -24,16 +24,16 @@ monetite_bp,bench_peak_start_ns,9829.83
 monetite_bp,bench_ve0_load_end_ns,11650.5
 monetite_bp,bench_ve0_load_start_ns,9829.83
 monetite_bp,bench_workload_cycles,32794
-monetite_bp,cell_area_um2,499138
+monetite_bp,cell_area_um2,494194
 monetite_bp,core_area_um2,7.3977e+06
 monetite_bp,die_area_um2,7.44412e+06
-monetite_bp,excepted_endpoints,2304
+monetite_bp,excepted_endpoints,2298
 monetite_bp,exceptions,16
-monetite_bp,hold_slack_ns,0.02317
+monetite_bp,hold_slack_ns,0.029429
 monetite_bp,max_delays_ns,21.42
 monetite_bp,period_ns,7.14
-monetite_bp,power_mw,206.681
-monetite_bp,setup_slack_ns,0.185183
+monetite_bp,power_mw,206.05
+monetite_bp,setup_slack_ns,0.067153
 monetite_bp,synth_cells,11771
-monetite_bp,timed_endpoints,32965
-monetite_bp,wire_length_um,1.89972e+06
+monetite_bp,timed_endpoints,32962
+monetite_bp,wire_length_um,1.88743e+06
