@@ -152,6 +152,42 @@ reach that stage.
      - 0 (18.5% used)
      - 0
      - 59.49% utilization, L of 3,030 x 2,457 um
+   * - Clean make signoff, both levels, first trunk rewrite on the top
+     - 36c3ffa
+     - GDS, engine SIGNOFF PASS, top SIGNOFF FAIL (routing, drc, record)
+     - engine +0.219, top +0.109 (functional at global route)
+     - 0
+     - engine +0.013
+     - 0
+     - top: M2.b 2, Metal3 shorts at the engines' clk pins
+     - engine 52.92% utilization
+   * - Top, ECO and final again without the trunk rewrite
+     - f6c7399
+     - GDS, SIGNOFF PASS
+     - +0.185 (sign-off, all modes)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - clock trunk check 26 of 45 nets
+   * - Clean make signoff, trunk rule with clearances on both levels
+     - 34eab3b
+     - GDS, engine SIGNOFF PASS, top SIGNOFF FAIL (record alone)
+     - engine +0.337, top +0.067 (sign-off, all modes)
+     - 0
+     - engine +0.023, top +0.029
+     - 0
+     - 0
+     - top 59.46% utilization; clock trunks 45 of 45
+   * - The same build, signoff run --record, then --release on both levels
+     - 34eab3b, csv of ff9e70f
+     - SIGNOFF PASS (top 31 and 32 checks, engine 31)
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - \-
 
 2. Records
 ==========
@@ -171,3 +207,10 @@ The records below give the tool's lines, the diagnosis and what followed.
 * ``2026-12-25_top_signoff2.rst``: the redesigned top's first whole run.
 * ``2026-12-25_top_signoff3.rst``: the top's runs to SIGNOFF PASS and its own checks.
 * ``2026-12-25_final_netlist_sims.rst``: memory BIST and scan on the final netlists.
+* ``2026-12-26_views_and_trunks.rst``: tabled timing views, the top's global route
+  and the first trunk rewrite.
+* ``2026-12-26_release.rst``: the clean make signoff of 36c3ffa and the top of f6c7399.
+* ``2026-12-26_power_maps.rst``: IR and current-density maps per rail of both levels.
+* ``2026-12-26_trunk_clearance.rst``: the trunk rule with its clearances, its causes
+  and trials.
+* ``2026-12-26_release2.rst``: the clean make signoff of 34eab3b and of ff9e70f.
