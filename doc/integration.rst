@@ -101,10 +101,11 @@ from its taps. The drop in the chip's grid up to the taps is outside that figure
 
 At each tap the chip must provide a TopMetal2 connection over the pin's full width,
 1.20 V nominal on VDD and 0 V on VSS at the pin, and the current above with margin. On
-the build of f6c7399 at 1.25 times peak power (runs/2026-12-26_power_maps.rst), the most
-loaded tap is the west tap at u_ve1: its TopMetal2 line carries 13.4 mA, and its
-busiest via array of 2 cuts 3.63 mA (30% of the derated limit read per via, 37% read per um2 of
-cut), and the block's own worst drop is 7.38 mV (0.62%).
+the build of commit 34eab3b at 1.25 times peak power (runs/2026-12-26_power_maps.rst),
+the most loaded TopMetal2 line is the one from the west tap beside u_ve1, with 13.3 mA
+on VDD; the busiest via array is a TopVia2 of 2 cuts at the west tap beside u_ve0, with
+3.61 mA (30% of the derated limit read per via, 37% read per um2 of cut); and the
+block's own worst drop is 7.54 mV (0.63%).
 
 
 5. Clocks
@@ -127,9 +128,9 @@ lies within 2 um of it along that edge.
 
 In shift mode every clock runs at 20 MHz. The chip balances its clk tree to the
 insertion delay of the clk pin given by the Liberty view of the block: the mean clock
-arrival at the block's registers is 3.920 ns at slow, 2.501 ns at typical and 1.735 ns
-at fast, from the views of the build of commit 3d80238. The engine's own views give
-1.791, 1.159 and 0.812 ns from its clk pin.
+arrival at the block's registers is 3.861 ns at slow, 2.463 ns at typical and 1.709 ns
+at fast, from the views of the build of commit 34eab3b. The engine's own views give
+1.629, 1.048 and 0.732 ns from its clk pin.
 The I/O budgets of the ports count from the mean clock arrival at the registers inside
 the block. They are given in the Monetite-BP Specification, section 8.1.
 
@@ -206,7 +207,7 @@ stated in the Monetite-BP Interface Specification, section 7.
 
 Scan mode is entered with test_mode at 1. scan_en is 1 while the chains shift at 20 MHz.
 The block has 14 chains, listed below with their lengths in the final netlist of the
-build of commit 3d80238.
+builds of commits 3d80238 and 34eab3b, which are the same.
 
 =============  ======  =====================================  ==========
 Scan bits      Domain  Chain                                  Length

@@ -6,13 +6,16 @@ Run record: IR drop and current density at peak power
 =======
 
 Both levels were judged by the own check current-density on the supply analysis of
-their whole sign-off runs: the engine on the clean ``make signoff`` of 36c3ffa, the top
-on the build of f6c7399 (runs/2026-12-26_release.rst). Power is that of the sustained
+their whole sign-off runs in the clean ``make signoff`` of 34eab3b
+(runs/2026-12-26_release2.rst); the top's check was run by hand on that build, since
+make had skipped it after the top's record failed. Power is that of the sustained
 workload's window (the top's peak window, 9,829.83 to 17,134 ns of the two-pass
 128 x 128 run; the engine's ve0_load window, 9,829.83 to 11,650.5 ns). Currents are
 judged at 1.25 times that power against 60% of the technology LEF's DCCURRENTDENSITY.
 The top is fed only at the five taps per rail on its south and west edges; the engine
-at its TopMetal1 pins. Every item of both checks passed (engine 20, top 24).
+at its TopMetal1 pins. Every item of both checks passed (engine 20, top 24). The maps
+and figures of the build of f6c7399, which this record held before, differed by a few
+points (the top's highest rail 68.3%, its worst drop 7.38 mV).
 
 2. Maps
 =======
@@ -52,57 +55,57 @@ both.
      - Via per um2 of cut
    * - top VDD
      - strap
-     - Metal1 rail at (1,559.45, 892.08)
-     - 0.180 mA, 68.3%
+     - Metal1 rail at (1,546.09, 884.52)
+     - 0.110 mA, 41.8%
      -
    * - top VDD
      - via
-     - TopVia2 at (52.8, 1,235), 2 cuts, a west tap
-     - 3.63 mA, 30.2%
-     - 37.3%
+     - TopVia2 at (52.8, 2,035), 2 cuts, a west tap
+     - 3.61 mA, 30.1%
+     - 37.2%
    * - top VDD
      - via per um2
-     - Via4 at (1,305.84, 892.08), 5 cuts
-     - 0.054 mA, 4.53%
-     - 125%
+     - Via4 at (1,425.84, 884.52), 5 cuts
+     - 0.050 mA, 4.16%
+     - 115%
    * - top VSS
      - strap
-     - Metal1 rail at (1,560.87, 888.30)
-     - 0.113 mA, 42.7%
+     - Metal1 rail at (1,566.17, 873.18)
+     - 0.104 mA, 39.2%
      -
    * - top VSS
      - via
      - TopVia2 at (44.8, 1,305), 2 cuts, a west tap
-     - 3.59 mA, 29.9%
-     - 36.9%
+     - 3.58 mA, 29.8%
+     - 36.8%
    * - top VSS
      - via per um2
-     - Via4 at (1,301.64, 888.30), 5 cuts
-     - 0.063 mA, 5.26%
-     - 146%
+     - Via4 at (1,421.64, 888.30), 5 cuts
+     - 0.075 mA, 6.24%
+     - 173%
    * - engine VDD
      - strap
-     - Metal1 rail at (931.64, 211.68)
-     - 0.084 mA, 31.8%
+     - Metal1 rail at (452.00, 476.28)
+     - 0.067 mA, 25.5%
      -
    * - engine VDD
      - via
-     - Via4 at (332.8, 453.6), 7 cuts
-     - 0.083 mA, 4.94%
-     - 137%
+     - Via4 at (392.8, 446.04), 7 cuts
+     - 0.079 mA, 4.72%
+     - 131%
    * - engine VSS
      - strap
-     - Metal1 rail at (446.84, 442.26)
-     - 0.087 mA, 33.0%
+     - Metal1 rail at (1,043.45, 207.90)
+     - 0.080 mA, 30.2%
      -
    * - engine VSS
      - via
-     - Via4 at (624.8, 442.26), 7 cuts
-     - 0.073 mA, 4.32%
-     - 120%
+     - Via4 at (504.8, 351.54), 7 cuts
+     - 0.078 mA, 4.61%
+     - 128%
 
-The highest share of all is a Metal1 cell pin: 67.4% on the top's VDD at
-(1,543.10, 892.08) and 47.6% on the engine's VDD at (1,236.38, 135.58).
+The highest share of all is a Metal1 cell pin: 70.2% on the top's VDD at
+(1,365.88, 884.52) and 38.4% on the engine's VDD at (511.76, 173.55).
 
 4. IR drop
 ==========
@@ -119,21 +122,21 @@ solved at peak power.
      - At peak
      - Place
    * - top VDD
-     - 7.31 mV, 0.609%
-     - 5.85 mV, 0.487%
-     - clkload29 at (1,490.36, 892.53), Metal1
+     - 7.20 mV, 0.600%
+     - 5.76 mV, 0.480%
+     - delaybuf_81_clk at (1,485.36, 884.01), Metal1
    * - top VSS
-     - 7.38 mV, 0.615%
-     - 5.90 mV, 0.492%
-     - clkbuf_leaf_134_clk_regs at (1,487.00, 888.60), Metal1
+     - 7.54 mV, 0.629%
+     - 6.03 mV, 0.503%
+     - a filler at (1,379.76, 888.30), Metal1
    * - engine VDD
-     - 1.11 mV, 0.092%
-     - 0.88 mV, 0.074%
-     - filler at (356.16, 453.60), Metal1
+     - 1.09 mV, 0.091%
+     - 0.87 mV, 0.073%
+     - clkload6 at (383.28, 445.53), Metal1
    * - engine VSS
-     - 1.37 mV, 0.114%
-     - 1.10 mV, 0.092%
-     - input1918 at (1,259.01, 139.65), Metal1
+     - 1.01 mV, 0.084%
+     - 0.81 mV, 0.068%
+     - a filler at (530.40, 351.54), Metal1
 
 All lie under the specification's 2% per rail. The top's figure draws each engine's
 current at its instance (a known weakness, see the README); drawn at each engine's own
