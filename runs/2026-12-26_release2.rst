@@ -111,4 +111,61 @@ hand-off. Why make ran the stage again was not found in this session.
 =================
 
 Commit ff9e70f adds the top's new figures to runs/signoff.csv and changes no input of
-the flow. Its clean-checkout ``make signoff`` started at 10:43:12.
+the flow. Its ``make signoff`` was run from a fresh clone in the same way. It started at
+10:43:12 and ended at 12:46:36 (7,404 s), while other runs shared the machine for its
+first hour. Its step lines are listed below as the run printed them.
+
+.. code-block:: text
+
+   PASS engine-flow (919 s)
+   PASS engine-signoff (1117 s)
+   SIGNOFF PASS bp_view_engine: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS top-flow (1769 s)
+   PASS top-signoff (1462 s)
+   SIGNOFF PASS monetite_bp: 32 passed; not applicable: frozen, rebuilt
+   PASS scan-flush-engine (29 s)
+   PASS scan-flush-top (347 s)
+   PASS four-state-engine (4 s)
+   PASS four-state-top (22 s)
+   PASS flat-timing-engine (33 s)
+   PASS flat-timing-top (208 s)
+   PASS clock-trunks-engine (6 s)
+   PASS clock-trunks-top (7 s)
+   PASS clock-slew-engine (24 s)
+   PASS clock-slew-top (140 s)
+   PASS layout-engine (1 s)
+   PASS layout-top (1 s)
+   PASS current-density-engine (10 s)
+   PASS current-density-top (17 s)
+   PASS topmetal2-spacing-engine (4 s)
+   PASS topmetal2-spacing-top (4 s)
+   PASS guide-detours-top (2 s)
+   PASS mbist-engine (235 s)
+   PASS mbist-top (270 s)
+   PASS scan-flush-faults (75 s)
+   PASS four-state-faults (12 s)
+   PASS flat-timing-faults (36 s)
+   PASS clock-trunks-faults (32 s)
+   PASS clock-slew-faults (24 s)
+   PASS layout-faults (20 s)
+   PASS current-density-faults (38 s)
+   PASS topmetal2-spacing-faults (7 s)
+   PASS guide-detours-faults (3 s)
+   PASS mbist-faults (242 s)
+   PASS handoff (287 s)
+   34 passed, 0 failed
+
+Both levels said SIGNOFF PASS with the figures of section 2 and 3, to the last digit:
+engine setup +0.337 ns, hold +0.0226 ns, 42.27 mW; top setup +0.067 ns, hold +0.029 ns,
+206.05 mW, clock slew 122.5 ps, IR 0.503%. Every own check passed, current-density-top
+among them (17 s). The databases of both levels after placement, tree, repair, global
+and detailed route, ECO and final stage, the final netlists and DEF, and both GDS files
+are byte for byte those of the run of 34eab3b (md5 compared).
+
+6. Release runs
+===============
+
+``signoff run --release`` was run on the build of 34eab3b after ``--record`` had
+written the figures of ff9e70f, each in a folder of its own. The engine said SIGNOFF
+PASS with 31 checks and the top SIGNOFF PASS with 32 checks, record among them. Since
+the build of ff9e70f is the same design byte for byte, those runs stand for release 1.0.
