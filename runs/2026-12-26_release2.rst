@@ -63,7 +63,7 @@ rule widened its clk net and found no net within the rule's spacing.
 
 Its own checks passed: scan flush of both chains, four-state, flat timing (30 items),
 clock trunks (1 of 1), clock slew, layout, current density (20 items; highest a Metal1
-rail at 30.2% of the derated limit), TopMetal2 spacing and memory BIST on the final
+cell pin at 38.4% of the derated limit, highest rail 30.2%), TopMetal2 spacing and memory BIST on the final
 netlist (2 runs).
 
 3. Top
@@ -91,7 +91,8 @@ hold +0.0140 ns at fast from px_tready), clock trunks (45 of 45), clock slew (84
 layout (6 items), TopMetal2 spacing, guide detours and memory BIST on the final netlist
 with its fault run. make skipped current-density-top because top-signoff had failed;
 ``make check-current-density-top`` was run by hand on the same build afterwards and
-passed 24 items: highest VDD strap a Metal1 rail at 41.8% of the derated limit, highest
+passed 24 items: highest item a Metal1 cell pin at 70.2% of the derated limit, highest
+VDD rail 41.8%, highest
 via TopVia2 at a west tap at 30.1% (37.2% read per um2 of cut), worst drop 7.54 mV
 (0.63%) at 1.25 times peak.
 

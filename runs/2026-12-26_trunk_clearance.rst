@@ -37,8 +37,8 @@ places.
      - Inside the taper box the router had put net9972 on the next track, 0.275 um
        from the tapered wire; widened, the gap fell to 0.175 um.
    * - Seven nets within the rule's 0.42 um spacing
-     - Legal for the kit (0.21 to 0.40 um), but inside the rule's double spacing. All
-       lay within a taper box.
+     - net9972 at 0.18 um (the row above); the other six at 0.28 to 0.40 um, legal for
+       the kit but inside the rule's double spacing. All lay within a taper box.
    * - Why the router's DRC missed both
      - The router reads a regular wire at the layer's default width and ignores the
        rule recorded on a path, so its DRC saw the widened wires at 0.2 um. Sign-off's
