@@ -188,6 +188,15 @@ reach that stage.
      - 0
      - 0
      - \-
+   * - Clean make signoff, release 1.0
+     - ff9e70f
+     - GDS, engine SIGNOFF PASS (31), top SIGNOFF PASS (32), 34 of 34 steps
+     - engine +0.337, top +0.067 (sign-off, all modes)
+     - 0
+     - engine +0.023, top +0.029
+     - 0
+     - 0
+     - databases and GDS byte for byte those of 34eab3b
 
 2. Records
 ==========
