@@ -59,6 +59,106 @@ proc load_corner_stage {database tree_built} {
 }
 
 # ------------------------------------------------------------------------------
+# Port budgets at sign-off's reference registers
+# ------------------------------------------------------------------------------
+
+# With both corners loaded, at_mean_arrival takes one reference register for
+# the two, while sign-off loads one corner a session and takes the register
+# nearest that corner's mean. On the top of release 1.1's first builds the two
+# clk references were 41 ps apart at fast, so a port hold miss of -0.029 ns at
+# sign-off read +0.012 ns here and the ECO left it. Once the routed
+# parasitics are read, each port delay is moved by that gap at the corner
+# where it binds: maximum values at slow and minimum values at fast.
+proc corner_reference_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name $corner]} {
+      set time [dict get $rising $name $corner]
+      lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [get_full_name $pin] $time]
+    }
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 130 "Clock $clock reaches no register upright at the $corner corner."
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+proc pin_arrival {name clock corner} {
+  set pin [get_pins $name]
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock $corner]} {
+    utl::error FLW 131 "Reference pin $name has no $clock arrival at the $corner corner."
+  }
+  return [dict get $rising $clock $corner]
+}
+
+# Port delays that have a reference pin, as {command value rest} from the
+# SDC that the session holds
+proc referenced_port_delays {} {
+  global reports
+  set file $reports/port_references.sdc
+  write_sdc -no_timestamp -digits 6 $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  file delete $file
+  set delays {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay } $line] || ![regexp -- {-reference_pin} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (-clock \[get_clocks \{\S+\}\] .*-(min|max) .*-reference_pin \[get_pins \{[^\}]+\}\] .*)$} \
+        $line -> command value rest]} {
+      utl::error FLW 132 "Unparsed port delay: $line"
+    }
+    lappend delays [list $command $value [string map {" -add_delay" ""} $rest]]
+  }
+  return $delays
+}
+
+proc align_port_references {} {
+  set gaps [dict create]
+  set targets [dict create]
+  foreach delay [referenced_port_delays] {
+    lassign $delay command value rest
+    regexp {\-clock \[get_clocks \{(\S+)\}\] .*-(min|max) .*-reference_pin \[get_pins \{([^\}]+)\}\]} $rest -> clock side reference
+    set corner [expr {$side eq "max" ? "slow" : "fast"}]
+    if {![dict exists $gaps $clock,$reference,$corner]} {
+      set gap [sta::time_sta_ui [expr {[corner_reference_arrival $clock $corner] - [pin_arrival $reference $clock $corner]}]]
+      dict set gaps $clock,$reference,$corner $gap
+      puts [format "STAGE port_reference %-5s %-4s gap_ns %7.4f %s" $clock $corner $gap $reference]
+    }
+
+    # A later reference delays an input's arrival and advances an output's
+    # required time. Without -add_delay the value is replaced, where
+    # -add_delay would keep the more pessimistic of the two.
+    set gap [dict get $gaps $clock,$reference,$corner]
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    set target [expr {$value + $sign * $gap}]
+    eval "$command $target $rest"
+    dict set targets "$command $rest" [list $target $value $side]
+  }
+
+  # Every moved delay is read back. The sign-off helper adds a delay to a
+  # port that has another clock's (scan_en in the flow), so there the more
+  # pessimistic of the old and new values stands.
+  foreach delay [referenced_port_delays] {
+    lassign $delay command value rest
+    if {![dict exists $targets "$command $rest"]} {
+      utl::error FLW 133 "Port delay appeared while delays were moved: $command $value $rest"
+    }
+    lassign [dict get $targets "$command $rest"] target original side
+    set kept [expr {abs($value - $original) < 1e-5 && ($side eq "max" ? $original > $target : $original < $target)}]
+    if {abs($value - $target) > 1e-5 && !$kept} {
+      utl::error FLW 134 "Port delay not moved as intended: $command $value $rest"
+    }
+  }
+  puts "STAGE port_reference delays_moved [dict size $targets]"
+}
+
+# ------------------------------------------------------------------------------
 # Reset bypass
 # ------------------------------------------------------------------------------
 

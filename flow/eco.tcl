@@ -14,6 +14,7 @@ set start [clock seconds]
 exec openroad -no_init -exit $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
 load_corner_stage 10_route.odb 1
 read_corner_parasitics 11_eco_routed
+align_port_references
 set_routing
 
 # Repair sizes its new buffers on estimates of nets that are routed only

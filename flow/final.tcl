@@ -45,6 +45,7 @@ file rename -force $results/final.gds.tmp $results/final.gds
 # ------------------------------------------------------------------------------
 
 extract_corner_parasitics final
+align_port_references
 
 # ------------------------------------------------------------------------------
 # Reports

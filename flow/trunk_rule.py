@@ -39,6 +39,9 @@ PATHS = ("PATH", "JUNCTION", "SHORT", "VWIRE")
 # Grid of the clearance search, in database units
 BUCKET = 20000
 
+# Manufacturing grid, in database units
+GRID = 5
+
 
 def stop(message):
     print(f"trunk_rule: {message}")
@@ -359,12 +362,15 @@ def index_block(block, trunks):
 
 
 def clearances(block, trunks, index):
-    """Routed nets to route again, faults that routing cannot mend, and the
-    shapes that enter a block's obstruction beside their pin, with the pin."""
+    """Routed nets to route again, faults that routing cannot mend, the
+    shapes that enter a block's obstruction beside their pin, with the pin,
+    and the shapes within the rule's spacing of their own block's
+    obstruction short of the pin, with the obstruction and the spacing."""
     dbu = block.getDbUnitsPerMicron()
     reroute = {}
     faults = []
     entries = []
+    approaches = []
     for net in trunks:
         rule = net.getNonDefaultRule()
         own_insts = {iterm.getInst().getName() for iterm in net.getITerms()}
@@ -396,12 +402,13 @@ def clearances(block, trunks, index):
                             faults.append(f"{net.getName()} enters {owner[1]}'s obstruction beside its pin at {where}")
                             entries.append((net, layer, rect, pins[0]))
                         continue
+                    approaches.append((net, layer, rect, other, spacing))
                 if kind == "net":
                     reroute.setdefault(owner[1], f"{distance / dbu:.3f} um from {net.getName()} at {where}")
                 else:
                     faults.append(f"{net.getName()} {distance / dbu:.3f} um from {kind} {owner[1]} at {where}, "
                                   f"rule spacing {spacing / dbu:g} um")
-    return reroute, sorted(set(faults)), entries
+    return reroute, sorted(set(faults)), entries, approaches
 
 
 def recenter(net, layer, rect, pin):
@@ -461,7 +468,71 @@ def recenter(net, layer, rect, pin):
         point[axis] = new
         records[index][2] = tuple(point)
 
-    # Every path must stay straight
+    if not straight(records):
+        return False
+    encode(net, records)
+    if names(decode(net)) != names(records):
+        stop(f"{net.getName()}: the recentred wire does not decode as written")
+    return True
+
+
+def pull_back(net, layer, rect, obstruction, spacing):
+    """Where the router jogs onto a block pin's access point short of the
+    block, the widened jog and the segment into it can stand within the
+    rule's spacing of the block's obstruction beside the pin. The wire's
+    points on the segment's centre line nearest the block move away from it
+    until the segment clears the obstruction, if no via stands on them and
+    every path stays straight. Returns whether it moved them."""
+    half = net.getNonDefaultRule().getLayerRule(layer).getWidth() // 2
+    if rect[2] <= obstruction[0]:
+        axis, line, shift = 0, rect[2] - half, rect[2] - obstruction[0] + spacing
+        shift = -shift
+    elif rect[0] >= obstruction[2]:
+        axis, line, shift = 0, rect[0] + half, obstruction[2] - rect[0] + spacing
+    elif rect[3] <= obstruction[1]:
+        axis, line, shift = 1, rect[3] - half, rect[3] - obstruction[1] + spacing
+        shift = -shift
+    elif rect[1] >= obstruction[3]:
+        axis, line, shift = 1, rect[1] + half, obstruction[3] - rect[1] + spacing
+    else:
+        return False
+    shift = (1 if shift > 0 else -1) * -(-abs(shift) // GRID) * GRID
+    low, high = rect[1 - axis], rect[3 - axis]
+
+    records = decode(net)
+    moved = []
+    current = None
+    for index, record in enumerate(records):
+        if record[0] == "PATH":
+            current = record[1]
+        elif record[0] in ("JUNCTION", "SHORT", "VWIRE"):
+            current = record[2]
+        elif record[0] in ("TECH_VIA", "VIA"):
+            current = None
+        elif record[0] == "POINT":
+            point = record[2]
+            if point[axis] == line and low <= point[1 - axis] <= high:
+                following = records[index + 1][0] if index + 1 < len(records) else ""
+                if current != layer or following in ("TECH_VIA", "VIA"):
+                    return False
+                moved.append(index)
+    if not moved:
+        return False
+    for index in moved:
+        point = list(records[index][2])
+        point[axis] += shift
+        records[index][2] = tuple(point)
+
+    if not straight(records):
+        return False
+    encode(net, records)
+    if names(decode(net)) != names(records):
+        stop(f"{net.getName()}: the pulled-back wire does not decode as written")
+    return True
+
+
+def straight(records):
+    """Whether every path runs along one axis from point to point."""
     places = {record[1]: record[2][:2] for record in records if record[0] == "POINT"}
     last = None
     for record in records:
@@ -474,9 +545,6 @@ def recenter(net, layer, rect, pin):
             if last is not None and point[0] != last[0] and point[1] != last[1]:
                 return False
             last = point
-    encode(net, records)
-    if names(decode(net)) != names(records):
-        stop(f"{net.getName()}: the recentred wire does not decode as written")
     return True
 
 
@@ -556,14 +624,20 @@ def step_widen(source, output):
         widened_paths += paths
 
     index = index_block(block, trunks)
-    reroute, faults, entries = clearances(block, trunks, index)
+    reroute, faults, entries, approaches = clearances(block, trunks, index)
     recentred = 0
     for net, layer, rect, pin in entries:
         recentred += recenter(net, layer, rect, pin)
     if recentred:
         index = index_block(block, trunks)
-        reroute, faults, entries = clearances(block, trunks, index)
-    print(f"TRUNK recentred_segments {recentred}")
+        reroute, faults, entries, approaches = clearances(block, trunks, index)
+    pulled = 0
+    for net, layer, rect, obstruction, spacing in approaches:
+        pulled += pull_back(net, layer, rect, obstruction, spacing)
+    if pulled:
+        index = index_block(block, trunks)
+        reroute, faults, entries, approaches = clearances(block, trunks, index)
+    print(f"TRUNK recentred_segments {recentred} pulled_back_segments {pulled}")
     for name, reason in sorted(reroute.items()):
         print(f"TRUNK reroute {name}: {reason}")
     for fault in faults:
@@ -605,7 +679,7 @@ def step_restore(source, output, widened_source):
         stop(f"the router changed the held trunk nets {' '.join(changed)}")
 
     index = index_block(block, trunks)
-    reroute, faults, _ = clearances(block, trunks, index)
+    reroute, faults, _, _ = clearances(block, trunks, index)
     for name, reason in sorted(reroute.items()):
         print(f"TRUNK left {name}: {reason}")
     for fault in faults:
