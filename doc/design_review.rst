@@ -485,3 +485,28 @@ The findings are listed below.
        160 um.
      - own check spares on both levels of the working build of c492f99 (farthest cells
        150.0 and 151.5 um) and its fault runner (a deleted group fails at 231.6 um)
+   * - R8.14
+     - In the working build of c492f99 sign-off read the top's port path from
+       ps_tdata[23] into u_accumulator.ps_data[23]_reg at -0.029 ns of hold at fast, and
+       the flow read +0.012 ns, so the ECO left it. With both corners loaded,
+       at_mean_arrival takes one clk reference register for slow and fast, while
+       sign-off loads one corner and takes the register nearest that corner's mean.
+       The two references were 42.7 ps apart at fast and 116.4 ps at slow.
+     - high
+     - The ECO and final stages move each port delay that has a reference pin by the
+       gap between the two references at the corner where it binds (maximum values at
+       slow, minimum at fast), once the routed parasitics are read, and read every
+       moved delay back.
+     - the top's ECO on the routed database of c492f99 read the path at -0.031 ns and
+       repaired it; sign-off slack on the top of the working build of eef9cb6
+   * - R8.15
+     - In the same build the trunk step dropped the rule on the top. The router reached
+       u_ve3's clk pin by a jog onto its access point 0.48 um short of the block, and the
+       widened jog stood 0.28 um from u_ve3's obstruction beside the pin, against the
+       rule's 0.42 um, so 22 of the 44 trunk nets kept the router's widths.
+     - medium
+     - A widened segment within the rule's spacing of its own block's obstruction,
+       short of the pin, has its points moved away from the block to the rule's
+       spacing where no via stands on them and every path stays straight.
+     - trunk step on the routed top of c492f99 (faults 0, one segment moved); own check
+       clock-trunks on the top of the working build of eef9cb6
