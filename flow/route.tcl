@@ -10,6 +10,34 @@ proc antenna_nets {file} {
   return [lmap net $nets {lindex $net 1}]
 }
 
+# Names of the placed cells
+proc placed_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+# Only cells added since before move. In the top's trunk step of one build the
+# diodes' legalization moved other cells up to 27.3 um off their routed wires,
+# and the next detailed route left 99 nets open (DRT-0206).
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Signal routes stay on the layers of set_routing, with pins reached on
 # Metal1. The router stops after 64 passes whatever remains, and the stage
 # then fails on any marker. Fill takes every free site, so it comes out while
@@ -29,8 +57,9 @@ proc route_in_detail {stage} {
       utl::error FLW 100 "Antenna violations remain after $rounds rounds of repair."
     }
     remove_fillers
+    set before [placed_cells]
     repair_antennas sg13g2_antennanp -iterations 1
-    detailed_placement
+    legalize_new_cells $before
     filler_placement $kit_fill_cells
     global_connect
     detailed_route {*}$route_options
