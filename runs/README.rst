@@ -224,6 +224,25 @@ reach that stage.
      - 0
      - 0
      - engine 53.36%
+   * - Top ECO and trunk step again on the routed top of c492f99, working folder
+     - eef9cb6, c3b0fed
+     - GDS, sign-off timing passed, trunk step dropped twice
+     - top +0.176
+     - 0
+     - top +0.040
+     - 0
+     - 0 (trunk step's route 32, step dropped)
+     - top 59.6%
+   * - Clean make signoff of c3b0fed, top not finished at the time of writing
+     - c3b0fed
+     - engine-flow and engine-signoff passed (SIGNOFF PASS, 32); engine release run
+       SIGNOFF PASS (32)
+     - engine +0.037
+     - 0
+     - engine +0.025
+     - 0
+     - 0
+     - engine 53.4%
 
 2. Records
 ==========
@@ -254,3 +273,5 @@ The records below give the tool's lines, the diagnosis and what followed.
   exceptions between the builds of f6c7399 and 34eab3b.
 * ``2026-12-26_spares_decap.rst``: spare cells and decap on both levels, the kit's DRC
   with decap, and the first two builds of release 1.1.
+* ``2026-12-26_top_port_hold.rst``: the top's port hold against sign-off's per-corner
+  reference registers, the trunk rule at u_ve3's pin and the trunk step's antenna round.

@@ -1,0 +1,126 @@
+=====================================================
+Run record: top port hold and trunk rule, release 1.1
+=====================================================
+
+1. Port hold at the top
+=======================
+
+In the working build of c492f99 the top failed sign-off's slack check on one port
+path at the fast corner, in func, shift and bist alike:
+
+::
+
+    Startpoint: ps_tdata[23] (input port clocked by clk)
+    Endpoint: u_accumulator.ps_data[23]_reg
+      1.6047 ^ u_accumulator.g_entry[13].stored[8]_reg/CLK   (reference pin)
+      1.7314   data arrival time
+      1.7601   data required time
+     -0.0286   slack (VIOLATED)
+
+The flow's ECO read the same path at +0.012 ns and took the reset bypass for its only
+miss, so it repaired nothing. The port budgets count from the register nearest the
+mean clock arrival (at_mean_arrival of the sign-off command's SDC helper). Sign-off
+loads one corner a session and takes the register nearest that corner's mean. The flow
+loads slow and fast together, and the helper then takes the register whose worst
+offset over both corners is least. The two choices on that database are listed below.
+
+=====  ======  =================================  ========================================  ========
+Clock  Corner  Flow's reference                   Sign-off's reference                      Gap (ns)
+=====  ======  =================================  ========================================  ========
+clk    fast    u_sequencer.product_high[25]_reg   u_accumulator.g_entry[13].stored[8]_reg   -0.0427
+clk    slow    u_sequencer.product_high[25]_reg   u_accumulator.g_entry[25].stored[31]_reg  -0.1164
+hclk   fast    spare_007_flop                     u_regs.held_write_data[31]_reg            -0.0117
+tck    fast    u_tap.g_fail_sync[0] stage[0]_reg  u_tap.g_fail_sync[12] stage[0]_reg        +0.0015
+=====  ======  =================================  ========================================  ========
+
+The ECO and final stages now call align_port_references (flow/corners.tcl) once the
+routed parasitics are read. It moves each port delay that has a reference pin by the
+gap at the corner where the delay binds: maximum values by the slow corner's gap and
+minimum values by the fast corner's. Every moved value is read back from write_sdc.
+OpenSTA keeps the more pessimistic value when a delay is added to one that exists, so
+the step replaces each delay, except on scan_en, which carries delays of two clocks in
+the flow's SDC; there the more pessimistic of the two values stands. On the same
+database the flow then read the path at -0.0308 ns against sign-off's -0.0286 ns.
+
+The engine's gaps on its final database were +0.0027 ns at fast and +0.0177 ns at slow.
+
+2. Trunk rule at u_ve3's clk pin
+================================
+
+The same build dropped the trunk rule on the top:
+
+::
+
+    TRUNK fault net10873 0.280 um from obstruction u_ve3 at Metal3 (1743.18, 599.98), rule spacing 0.42 um
+    TRUNK fault net10873 0.280 um from obstruction u_ve3 at Metal3 (1744.12, 599.82), rule spacing 0.42 um
+
+The router reached u_ve3's clk pin (Metal3, 1744.80 to 1745.52 by 599.82 to 600.22)
+along y = 600.18 and jogged down to the access point's line at x = 1744.32, 0.48 um
+short of the block. Once widened to 0.40 um the jog and the segment into it stood
+0.28 um from u_ve3's obstruction above the pin. The step recentred the last segment on
+the pin, but the jog stayed. The trunk step (flow/trunk_rule.py, pull_back) now moves
+the points of such a segment away from the block to the rule's spacing, where no via
+stands on them and every path stays straight. On the ECO database of c492f99 it moved
+the jog to x = 1744.18 and found no fault:
+
+::
+
+    TRUNK recentred_segments 4 pulled_back_segments 1
+    TRUNK widened_nets 43 widened_paths 347 reroute_nets 5 faults 0
+
+3. Antenna round of the trunk step
+==================================
+
+The first ECO with both mends (eef9cb6's flow, on the routed top of c492f99) repaired
+the port hold (81 nets routed again, 1 antenna round, 1,039 s). Its trunk step widened
+43 nets with no fault and routed 10 nets again in 42 minutes. The router then left two
+antenna violations, and the antenna round failed:
+
+::
+
+    [INFO GRT-0015] Inserted 2 diodes.
+    max displacement           27.3 u
+    [ERROR DRT-0206] checkConnectivity error.
+    STAGE 11_eco     trunk_rule dropped, error: DRT-0206
+
+The round's detailed_placement had moved cells up to 27.3 um (4,323 um in all) off
+their routed wires, and 99 nets near the hub were left open. The rounds of the
+detailed-route stage and of the ECO had moved nothing (largest displacement 0.0 um).
+Why the placer moved cells in that session was not found. Commit c3b0fed locks every
+cell that was placed before the repair, so that only the new diodes move.
+
+The trunk step of c3b0fed was run again on the same ECO database. Its first detailed
+route again ended with no marker and the same two antenna violations, and the round
+moved nothing (largest displacement 0.0 um). The round's detailed route then stopped
+after 64 passes with 32 markers on Metal2, and the step was dropped once more:
+
+::
+
+    violation type: Short
+        srcs: obstruction:  net:net3899
+        bbox = (1998.1400, 794.9150) - (1998.1700, 795.2050) on Layer Metal2
+    STAGE 11_eco     trunk_rule dropped, route_markers 32
+    STAGE 11_eco_trunk elapsed_s 5415
+
+Every marker lies where one of three nets that the step routes again (net3899,
+net10339, u_accumulator.entry[208]) meets a held trunk wire or its keep-out on Metal2.
+The widen step had listed each of them within the rule's spacing of a trunk wire
+(net3899 at 0.18 um from delaynet_143_clk). The markers of net3899 stand on the via
+onto its only pin there, the L_HI pin of a tie cell beside that trunk wire; the pins
+of the other two were not read. Such a pin likely cannot be reached while the rule's
+spacing is kept, so the trunk wire or the cell would have to move. The step's restore,
+which measures the rule once more, never ran, so whether the first route's clean
+result kept the rule's spacing there is not known. The trunk rule is left open in
+signoff/pending. Three attempts have now failed on this layout, each for its own
+cause (a jog at u_ve3's pin, cells moved by the antenna round, pins beside a trunk).
+
+4. Results
+==========
+
+The final stage of that ECO (without the trunk rule) read hold +0.040 ns at fast and
+setup +0.176 ns at slow in functional mode. Sign-off's timing checks on it passed:
+
+::
+
+    PASS  slack        63 of 63 items passed, 134 s
+    figures: period_ns=7.14 setup_slack_ns=0.17607 hold_slack_ns=0.04
