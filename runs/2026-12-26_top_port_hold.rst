@@ -124,3 +124,34 @@ setup +0.176 ns at slow in functional mode. Sign-off's timing checks on it passe
 
     PASS  slack        63 of 63 items passed, 134 s
     figures: period_ns=7.14 setup_slack_ns=0.17607 hold_slack_ns=0.04
+
+The own checks were run on the same layout. Flat timing passed all 84 items; its
+worst hold is +0.028 ns at fast inside u_ve1 (write_word_odd[18]_reg to the SRAM's
+A_DIN[18]) and the port path from ps_tdata[23] no longer leads. Clock trunks failed,
+since the trunk step was dropped:
+
+::
+
+    PASS hold/func/fast: worst slack 0.0282 ns, u_ve1/u_bank.write_word_odd[18]_reg/Q to u_ve1/u_bank.u_sram_s0_odd.u_mem/A_DIN[18]
+    flat_timing: 84 passed, 0 failed
+    FAIL trunk net10873: 3 Metal2 segments 0.2 um wide < 0.4; 3 Metal3 segments 0.2 um wide < 0.4; 2 shapes within the rule's spacing
+    clock_trunks: 20 passed, 24 failed
+
+The slacks before and after are listed below (func mode, sign-off's figures).
+
+==============================  =================  =================
+Figure                          c492f99            ECO of eef9cb6
+==============================  =================  =================
+Setup slack, slow (ns)          +0.170             +0.176
+Hold slack, fast (ns)           -0.029             +0.040
+Flat timing, hold at fast (ns)  -0.034             +0.028
+Own check clock-trunks          22 of 44 failed    24 of 44 failed
+==============================  =================  =================
+
+5. Not run or not checked
+=========================
+
+The redone ECO's layout went through sign-off's timing checks and the own checks flat
+timing and clock-trunks only, so its power, IR drop, DRC and LVS were not run. The
+clean make signoff of c3b0fed repeats this top (its ECO log equals the working one line
+for line) and had not finished when this record was written.
