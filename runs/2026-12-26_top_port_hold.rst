@@ -105,10 +105,21 @@ after 64 passes with 32 markers on Metal2, and the step was dropped once more:
 Every marker lies where one of three nets that the step routes again (net3899,
 net10339, u_accumulator.entry[208]) meets a held trunk wire or its keep-out on Metal2.
 The widen step had listed each of them within the rule's spacing of a trunk wire
-(net3899 at 0.18 um from delaynet_143_clk). The markers of net3899 stand on the via
-onto its only pin there, the L_HI pin of a tie cell beside that trunk wire; the pins
-of the other two were not read. Such a pin likely cannot be reached while the rule's
-spacing is kept, so the trunk wire or the cell would have to move. The step's restore,
+(net3899 at 0.18 um from delaynet_143_clk). The markers stand on the vias onto three
+Metal1 pins, each beside a short trunk net between two trunk buffers that the step
+widened on Metal2:
+
+=========================  ===================================  =====================
+Net                        Pin                                  Trunk net
+=========================  ===================================  =====================
+net3899                    L_HI of a tie cell of u_sequencer    delaynet_143_clk
+u_accumulator.entry[208]   B_N of _10797_                       clknet_2_1_0_clk
+net10339                   A of place10352                      net10867
+=========================  ===================================  =====================
+
+Such a pin likely cannot be reached while the rule's spacing is kept, so the trunk
+wire or the cell would have to move, for example by padding the trunk buffers in
+placement or by keeping the trunk nets off Metal2 beyond their pins. The step's restore,
 which measures the rule once more, never ran, so whether the first route's clean
 result kept the rule's spacing there is not known. The trunk rule is left open in
 signoff/pending. Three attempts have now failed on this layout, each for its own
