@@ -163,6 +163,9 @@ Own check clock-trunks          22 of 44 failed    24 of 44 failed
 =========================
 
 The redone ECO's layout went through sign-off's timing checks and the own checks flat
-timing and clock-trunks only, so its power, IR drop, DRC and LVS were not run. The
-clean make signoff of c3b0fed repeats this top (its ECO log equals the working one line
-for line) and had not finished when this record was written.
+timing and clock-trunks only, so its power, IR drop, DRC and LVS were not run in the
+working folder. The clean make signoff of c3b0fed built the same top: its top-flow step
+passed in 8,836 s (10_route 2,217 s, ECO 1,129 s, trunk step 4,761 s), its trunk step
+was dropped on the same 32 markers, and its final DEF and netlist equal the working
+ones byte for byte. That run's sign-off steps had not finished when this record was
+written.

@@ -233,16 +233,16 @@ reach that stage.
      - 0
      - 0 (trunk step's route 32, step dropped)
      - top 59.6%
-   * - Clean make signoff of c3b0fed, top not finished at the time of writing
+   * - Clean make signoff of c3b0fed, top's sign-off not finished at the time of writing
      - c3b0fed
      - engine-flow and engine-signoff passed (SIGNOFF PASS, 32); engine release run
-       SIGNOFF PASS (32)
-     - engine +0.037
+       SIGNOFF PASS (32); top-flow passed (8,836 s), trunk step dropped
+     - engine +0.037, top +0.176 (flow's final stage)
      - 0
-     - engine +0.025
+     - engine +0.025, top +0.040 (flow's final stage)
      - 0
-     - 0
-     - engine 53.4%
+     - 0 (top's trunk step 32, step dropped)
+     - engine 53.4%, top 59.6%
 
 2. Records
 ==========
