@@ -167,5 +167,15 @@ timing and clock-trunks only, so its power, IR drop, DRC and LVS were not run in
 working folder. The clean make signoff of c3b0fed built the same top: its top-flow step
 passed in 8,836 s (10_route 2,217 s, ECO 1,129 s, trunk step 4,761 s), its trunk step
 was dropped on the same 32 markers, and its final DEF and netlist equal the working
-ones byte for byte. That run's sign-off steps had not finished when this record was
-written.
+ones byte for byte. Its sign-off runs gave:
+
+::
+
+    SIGNOFF PASS bp_view_engine: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS monetite_bp: 33 passed; not applicable: rebuilt
+    FAIL clock-trunks-top (10 s, log build/signoff_steps/clock-trunks-top.log)
+
+``signoff run --release`` on that build said SIGNOFF PASS on both levels (32 and 33
+checks). The record check compared each level with runs/signoff.csv as written from the
+working build of c492f99 and passed (21 of 21 items at the top). The csv was not written
+again from the clean run.

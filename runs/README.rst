@@ -233,16 +233,16 @@ reach that stage.
      - 0
      - 0 (trunk step's route 32, step dropped)
      - top 59.6%
-   * - Clean make signoff of c3b0fed, top's sign-off not finished at the time of writing
+   * - Clean make signoff of c3b0fed, with signoff run --release on both levels
      - c3b0fed
-     - engine-flow and engine-signoff passed (SIGNOFF PASS, 32); engine release run
-       SIGNOFF PASS (32); top-flow passed (8,836 s), trunk step dropped
-     - engine +0.037, top +0.176 (flow's final stage)
+     - GDS, engine SIGNOFF PASS (32), top SIGNOFF PASS (33), both release runs SIGNOFF
+       PASS; own check clock-trunks-top failed (trunk step dropped)
+     - engine +0.037, top +0.176 (sign-off, all modes)
      - 0
-     - engine +0.025, top +0.040 (flow's final stage)
+     - engine +0.025, top +0.040
      - 0
      - 0 (top's trunk step 32, step dropped)
-     - engine 53.4%, top 59.6%
+     - engine 53.36%, top 59.59%
 
 2. Records
 ==========
