@@ -60,8 +60,15 @@ for row in [row for row in block.getRows() if overlaps(row.getBBox())]:
         odb.dbRow_create(block, f"{name}_east", site, east_x, y, orient, "HORIZONTAL", (right - east_x) // width, width)
     cut_rows += 1
 
+# Spare cells and their tie nets are dont_touch, and odb aborts on
+# destroying them
 cells = [inst for inst in block.getInsts() if inst.getMaster().isCore() and overlaps(inst.getBBox())]
 for inst in cells:
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and net.isDoNotTouch():
+            net.setDoNotTouch(False)
     odb.dbInst_destroy(inst)
 
 odb.write_db(db, database)
