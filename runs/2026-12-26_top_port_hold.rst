@@ -176,6 +176,10 @@ ones byte for byte. Its sign-off runs gave:
     FAIL clock-trunks-top (10 s, log build/signoff_steps/clock-trunks-top.log)
 
 ``signoff run --release`` on that build said SIGNOFF PASS on both levels (32 and 33
-checks). The record check compared each level with runs/signoff.csv as written from the
+checks). Every own check of both levels passed but clock-trunks on the top (20 passed,
+24 failed). Of the fault runners, clock-trunks failed on its case of the real top,
+which is the same item, and layout aborted in odb::dbInst::destroy while its test input
+removed the top's spare cells, which are dont_touch. With that input mended (d7587d1)
+the layout runner passed 8 of 8 on the same layout, outside the clean run. The record check compared each level with runs/signoff.csv as written from the
 working build of c492f99 and passed (21 of 21 items at the top). The csv was not written
 again from the clean run.
