@@ -180,6 +180,16 @@ checks). Every own check of both levels passed but clock-trunks on the top (20 p
 24 failed). Of the fault runners, clock-trunks failed on its case of the real top,
 which is the same item, and layout aborted in odb::dbInst::destroy while its test input
 removed the top's spare cells, which are dont_touch. With that input mended (d7587d1)
-the layout runner passed 8 of 8 on the same layout, outside the clean run. The record check compared each level with runs/signoff.csv as written from the
+the layout runner passed 8 of 8 on the same layout, outside the clean run. The last
+step, handoff, passed in 271 s and ran no stage of the engine again (it built the top's
+abstract, its three timing views and the stand-alone SDCs). The run ended at 04:06
+after 4 h 22 min:
+
+::
+
+    34 passed, 3 failed
+
+The top's views give a register latency of 3.789 ns at slow, 2.414 ns at typical and
+1.672 ns at fast. The integration notes were not brought to these figures. The record check compared each level with runs/signoff.csv as written from the
 working build of c492f99 and passed (21 of 21 items at the top). The csv was not written
 again from the clean run.
