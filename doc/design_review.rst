@@ -17,7 +17,8 @@ closure runs of the redesigned top and the first run of ``make signoff`` from a 
 checkout added cases R7.1 to R7.4. The plan for spare cells and decap of release 1.1
 (specification, section 13) and the flow that builds it were reviewed against the
 requirements and that section alone, which added cases R8.1 to R8.10, and the first build of both levels with spares and
-decap added R8.11 to R8.13. The table is kept
+decap added R8.11 to R8.13, and the builds of release 1.1 added R8.14 and R8.15. A
+latency fault after a pixel stall added R9.1. The table is kept
 up to date as tests and runs land.
 Bench runs are named as the testbench names them, and "run pending" marks a covering run
 that does not exist yet.
@@ -510,3 +511,17 @@ The findings are listed below.
        spacing where no via stands on them and every path stays straight.
      - trunk step on the routed top of c492f99 (faults 0, one segment moved); own check
        clock-trunks on the top of the working build of eef9cb6
+   * - R9.1
+     - ps_tready was formed from the completion buffer's free entries and the issue
+       credit alone, while up to 45 pixels could be outstanding with the read-out
+       register and the pixel FIFO. In an image of 64 x 64 with partial sums offered in
+       every cycle, px_tready low for 100 cycles after partial sum 500 left a backlog
+       that never drained, and partial sums taken after px_tready rose reached 39 to
+       42 cycles of latency.
+     - high
+     - A partial sum is taken only while fewer than 32 are outstanding, counted from
+       the registered handshake to one cycle after the pixel handshake
+       (specification, section 3.4). The free-entry count is gone, since the
+       outstanding count bounds the entries in use to 32.
+     - bench run latency (FIGURE stall_latency_cycles, at most 32 outstanding in
+       every run)

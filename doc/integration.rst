@@ -179,9 +179,11 @@ mean arrival of clk at the block's registers. The block holds the rest of each p
      - inputs valid within 3.6 ns of the clk edge; ps_tready is taken within 3.6 ns
    * - Image-memory controller
      - px_tdata, px_tvalid, px_tlast out; px_tready in
-     - px_tready valid within 3.6 ns; the pixel outputs are taken within 3.6 ns. Each
-       pixel leaves at most 32 clk cycles after its partial sum was taken, so a skid
-       buffer of 32 entries never overflows while px_tready is held high.
+     - px_tready valid within 3.6 ns; the pixel outputs are taken within 3.6 ns. At
+       most 32 partial sums are outstanding at any time, and while px_tready is high
+       each pixel leaves at most 32 clk cycles after its partial sum was taken, after
+       a stall of px_tready too. A skid buffer of 32 entries therefore never
+       overflows.
    * - AHB-Lite fabric
      - ahb_*, irq
      - 6.4 ns on hclk, inputs and outputs

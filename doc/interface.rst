@@ -213,13 +213,21 @@ while all of the following hold.
 
 - A pass is active and its four views are loaded.
 - Each engine's shadow geometry for the current row is complete.
-- The completion buffer can take the result.
+- Fewer than 32 partial sums are outstanding, counting the handshakes of this cycle and
+  the cycle before, and the count drops on the second rising edge after each pixel
+  handshake.
 - No BIST run is active and the core is not in reset.
+
+A partial sum is outstanding from its handshake until its pixel's handshake, so at most
+32 are outstanding at any time. When px_tready is held low, ps_tready falls with 32
+outstanding and is high again on the second rising edge after the next pixel handshake.
 
 Each partial sum leaves as one pixel on px, in the order taken, with the four views'
 contributions added and the sum saturated. px_tlast is high on pixel N*N-1 of each pass.
 The latency from a partial-sum handshake to its pixel's handshake is at most 32 cycles
-while px_tready is high, and it is 27 cycles in the design as built. With ps_tvalid and
+while px_tready is high, because no partial sum is taken with more than 31 pixels ahead
+of it. It is 27 cycles in the design as built with px_tready high throughout, and up to
+30 cycles for partial sums taken behind the backlog of a pixel stall. With ps_tvalid and
 px_tready held high and the views loaded in time, one pixel moves in every cycle, and a
 pass of N*N pixels takes N*N cycles plus the latency. px_tready may be held low for any
 time, and no pixel is lost. The first pixel of pass p+1 may follow the last pixel of

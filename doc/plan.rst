@@ -237,8 +237,8 @@ Weight w        relative error <= 16 x 2^-(R-1)           4.9 x 10^-4
 
 The engines have no stall. Flow control sits at the issue point instead. The accumulator
 accepts a partial sum only when a pass is active with its four views loaded, the
-engines' shadow geometry for the current row is complete, the completion buffer can take
-the result and no BIST run is active. That acceptance is the issue of the pixel. One
+engines' shadow geometry for the current row is complete, fewer than 32 partial sums
+are outstanding (section 3.4) and no BIST run is active. That acceptance is the issue of the pixel. One
 issue register in the sequencer drives pix_valid, pix_row_start and pix_slot to all four
 engines, with no relay stage on any path, so every engine sees the pixel in the same
 cycle.
@@ -291,6 +291,13 @@ The total is 27 cycles, which leaves 5 cycles of the bound unused. The workload 
 measures 27 cycles (FIGURE latency_cycles) and 32,794 cycles for its 32,768 pixels
 (FIGURE workload_cycles, limit 32,800), which is one pixel in every cycle of both passes.
 
+After px_tready has been low, pixels leave at most one per cycle, so a partial sum taken
+behind a backlog waits for every pixel ahead of it. The outstanding count of section 3.4
+holds that backlog to 31 pixels, which keeps the latency within the bound once px_tready
+is high again. The latency run stalls px_tready for 100 cycles in mid-pass with partial
+sums offered in every cycle, and measures 30 cycles at most for the partial sums taken
+after px_tready rose (FIGURE stall_latency_cycles).
+
 3.3 Engine stages
 -----------------
 
@@ -334,12 +341,20 @@ read-out register and from there into a 4-deep pixel FIFO, whose head drives px.
 read-out needs a free place in the FIFO, and a place is counted free again one cycle
 after its pixel's handshake.
 
-An entry is freed when its sum is read out, 24 cycles after its handshake with px_tready
-high. The registered free count and the registered ps_tready add 3 cycles, so an entry
-can be reserved again 27 cycles after it was reserved, and 40 entries sustain one pixel
-per cycle with margin. Because every issued pixel already owns an entry, px_tready can
-be held low for any time without losing a pixel. ps_tready then falls until entries are
-free again.
+A partial sum is outstanding from its handshake until its pixel's handshake. The
+accumulator counts outstanding partial sums, up at the registered partial-sum handshake
+and down one cycle after each pixel handshake, so px_tready, which arrives late in the
+cycle, stays off the ps_tready path. ps_tready is registered, so the next ready is formed
+with the handshake of this cycle and that of the cycle before still uncounted, and
+ps_tready is high only while the count plus those two is below 32. At most 32 partial
+sums are therefore outstanding, and a new one never has more than 31 pixels ahead of it.
+
+With px_tready high the count stays low enough for ps_tready to stay high, and one pixel
+moves in every cycle, as the workload run shows. Every outstanding partial sum owns an
+entry from its handshake until its read-out, so at most 32 of the 40 entries are ever in
+use, and px_tready can be held low for any time without losing a pixel. ps_tready then
+falls with 32 partial sums outstanding and is high again on the second rising edge after
+the pixel handshake that frees a place.
 
 Each place of the pixel FIFO is used again 4 cycles after it was filled, so 4 places are
 exactly what one pixel per cycle needs, with no margin. The workload run shows that rate
@@ -924,6 +939,8 @@ Peak power is the busiest state that the block reaches. The loader can stream fo
 loader rate cannot occur. Peak power is therefore taken over the window of the workload
 run in which views 4 to 7 load while every engine is busy (FIGURE peak_start_ns to
 peak_end_ns for the top, FIGURE ve0_load_start_ns to ve0_load_end_ns for the engine).
+The run's samples are random over the whole 32-bit range, so neighbouring bins differ in
+sign at half of the bins and in 16 of 32 bits on average, as random words do.
 
 The top grid is sized from the currents and resistances below. The power is that of the
 last routed top, 208.3 mW, of which each engine takes 42.2 mW.
@@ -1153,8 +1170,8 @@ The requirements name six known risks. Each is answered in the design as listed 
        top signals cross engines on TopMetal2.
    * - The one-pixel-per-cycle rate and the 32-cycle bound are fixed.
      - Issue happens on partial-sum acceptance, the engines never stall, the latency is
-       27 cycles, and the 40-entry completion buffer covers the 27-cycle credit loop
-       (section 3).
+       27 cycles, and a partial sum is taken only while fewer than 32 are outstanding,
+       so no pixel waits behind more than 31 others after a pixel stall (section 3.4).
 
 
 13. Spare cells and decoupling

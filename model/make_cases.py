@@ -189,11 +189,13 @@ def case_workload():
                           t_step=model.q10_22(2.1),
                           s_center=model.q10_22(255.5))
     table = evenly_spaced_table(config.view_count)
-    views = [phantom_view(config, word, stream, peak=1 << 22, noise=1 << 12)
-             for word in table]
+
+    # Peak power needs samples of random sign over the whole sample range, so
+    # that every bit of neighbouring bins differs as in random words
+    views = [random_view(stream, model.PIXEL_MIN, model.PIXEL_MAX) for _ in table]
     bound = 1 << 28
     partial_sums = [stream.integer(-bound, bound) for _ in range(config.pixel_count)]
-    return Case("workload", "sustained run, phantom views, two passes",
+    return Case("workload", "sustained run, random full-range samples, two passes",
                 config, table, views, partial_sums)
 
 
@@ -253,7 +255,16 @@ def case_saturation():
                 config, table, views, partial_sums)
 
 
-CASES = [case_workload, case_small, case_large, case_range, case_saturation]
+def case_latency():
+    stream = Stream(1006)
+    config, table = random_geometry(stream, 64, 4)
+    views = [random_view(stream, -(1 << 27), 1 << 27) for _ in table]
+    partial_sums = [stream.integer(-(1 << 29), 1 << 29) for _ in range(config.pixel_count)]
+    return Case("latency", "random geometry in range, pixel stall mid-pass",
+                config, table, views, partial_sums)
+
+
+CASES = [case_workload, case_small, case_large, case_range, case_saturation, case_latency]
 
 
 # ============================================================================
@@ -322,16 +333,17 @@ def whole_image_events(case, job, events):
 def check_case(case, job, events, statistics):
     """Each case must exercise what it is named for."""
     expected_events = {
-        "workload": model.EVENT_JOB_DONE,
+        "workload": model.EVENT_JOB_DONE | model.EVENT_SATURATION,
         "small": model.EVENT_JOB_DONE,
         "large": model.EVENT_JOB_DONE,
         "range": model.EVENT_JOB_DONE | model.EVENT_RANGE_ERROR,
         "saturation": model.EVENT_JOB_DONE | model.EVENT_SATURATION,
+        "latency": model.EVENT_JOB_DONE,
     }[case.name]
     failures = []
     if events != expected_events:
         failures.append(f"events {events:#x}, expected {expected_events:#x}")
-    if case.name in ("workload", "small", "large") and statistics.valid != statistics.engine_pixels:
+    if case.name in ("workload", "small", "large", "latency") and statistics.valid != statistics.engine_pixels:
         failures.append("some engine pixels are not valid")
     if case.name == "range":
         for label in ("u_out", "bin_low", "bin_high", "valid"):
@@ -430,12 +442,17 @@ the range of the detector coordinate s over the pixels whose u is in range.
 
 {case_table}
 The workload case is the sustained run (two passes of a 128 x 128 image).
-Its views are fan-beam projections of a disk phantom, ramp filtered, with
-noise. In the large case the bench feeds 0 as the partial sum of every pixel
+Its samples are random over the whole 32-bit range, so neighbouring bins
+differ in sign at half of the bins and in 16 of 32 bits on average, as
+random words do, and about 3% of the pixels of pass 0 and 12% of pass 1
+saturate. The large case's
+views are fan-beam projections of a disk phantom, ramp filtered, with noise.
+In the large case the bench feeds 0 as the partial sum of every pixel
 after the first 1,024 and checks only those first 1,024 pixels. The range
 case has pixels with u outside [0.5, 1), which raise the range event, and
 pixels whose bin lies outside 0 to 510, which contribute 0 without an event.
-The saturation case saturates pixels at both limits.
+The saturation case saturates pixels at both limits. The latency case is
+the image of 64 x 64 that the bench stalls on px_tready in mid-pass.
 
 2. Files
 --------

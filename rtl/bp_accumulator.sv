@@ -47,8 +47,10 @@ module bp_accumulator
   localparam int ENTRY_BITS   = $clog2(BUFFER_ENTRIES);
   localparam int OUTPUT_DEPTH = 4;
 
+  localparam int COUNT_BITS   = $clog2(OUTSTANDING_LIMIT) + 1;
+
   localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(BUFFER_ENTRIES - 1);
-  localparam logic [ENTRY_BITS:0]   ALL_FREE   = (ENTRY_BITS + 1)'(BUFFER_ENTRIES);
+  localparam logic [COUNT_BITS-1:0] COUNT_LIMIT = COUNT_BITS'(OUTSTANDING_LIMIT);
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -58,6 +60,7 @@ module bp_accumulator
   logic [31:0]               ps_data;
   logic                      ps_last;
   logic [1:0]                pending;
+  logic [COUNT_BITS-1:0]     outstanding;
   logic                      ready_next;
 
   // Return delay line
@@ -89,7 +92,6 @@ module bp_accumulator
   logic [31:0]               sum_pixel;
 
   // Completion buffer
-  logic [ENTRY_BITS:0]       free_entries;
   logic [ENTRY_BITS-1:0]     write_entry;
   logic [ENTRY_BITS-1:0]     read_entry;
   logic [ENTRY_BITS:0]       filled_entries;
@@ -122,10 +124,12 @@ module bp_accumulator
 
   // ps_tready is registered, so the handshake in this cycle (at most
   // ps_tready) and the one registered last cycle (pixel_accept) are not yet
-  // in either credit count when the next ready is formed.
+  // in the outstanding count when the next ready is formed. The count drops
+  // a cycle after each pixel handshake, which keeps px_tready off this path.
+  // It also holds the completion buffer to at most 32 of its 40 entries.
   assign pending    = {1'b0, pixel_accept} + {1'b0, ps_tready};
   assign ready_next = !bist_busy
-                    & (free_entries > {{(ENTRY_BITS-1){1'b0}}, pending})
+                    & ((outstanding + {{(COUNT_BITS-2){1'b0}}, pending}) < COUNT_LIMIT)
                     & (issue_credit > {9'd0, pending});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,10 +137,13 @@ module bp_accumulator
       ps_tready     <= 1'b0;
       pixel_accept  <= 1'b0;
       event_ps_last <= 1'b0;
+      outstanding   <= '0;
     end else begin
       ps_tready     <= ready_next;
       pixel_accept  <= ps_tvalid & ps_tready;
       event_ps_last <= pixel_accept & (ps_last ^ pixel_last);
+      outstanding   <= outstanding + {{(COUNT_BITS-1){1'b0}}, pixel_accept}
+                                   - {{(COUNT_BITS-1){1'b0}}, output_pop_delayed};
     end
   end
 
@@ -274,13 +281,10 @@ module bp_accumulator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_entries   <= ALL_FREE;
       filled_entries <= '0;
       write_entry    <= '0;
       read_entry     <= '0;
     end else begin
-      free_entries   <= free_entries - {{ENTRY_BITS{1'b0}}, pixel_accept}
-                                     + {{ENTRY_BITS{1'b0}}, read_out};
       filled_entries <= filled_entries + {{ENTRY_BITS{1'b0}}, sum_valid}
                                        - {{ENTRY_BITS{1'b0}}, read_out};
       if (sum_valid) begin

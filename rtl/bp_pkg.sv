@@ -16,6 +16,11 @@ package bp_pkg;
   localparam int ENGINE_LATENCY = 20;
   localparam int BUFFER_ENTRIES = 40;
 
+  // Partial sums taken whose pixels have not left. A partial sum is taken
+  // only below this count, so no pixel waits behind more than 31 others and
+  // the latency stays within 32 cycles while px_tready is high.
+  localparam int OUTSTANDING_LIMIT = 32;
+
   // Test
   localparam int TOP_SCAN_CHAINS    = 14;
   localparam int ENGINE_SCAN_CHAINS = 2;

@@ -48,13 +48,19 @@
   int          latency_max      = 0;
   longint      last_px_cycle    = 0;
 
+  // Partial sums taken whose pixels have not been taken, at most
+  localparam int OUTSTANDING_LIMIT = 32;
+  int          outstanding_max  = 0;
+
   // px_tready: 0 high, 1 low, 2 random stretches, 3 random each cycle,
-  // 4 high for one cycle in every px_pulse_period, px_pulses times, then high
+  // 4 high for one cycle in every px_pulse_period, px_pulses times, then high,
+  // 5 high with one low of px_stall_cycles after partial sum px_stall_after
   localparam int READY_HIGH      = 0;
   localparam int READY_LOW       = 1;
   localparam int READY_STRETCHES = 2;
   localparam int READY_RANDOM    = 3;
   localparam int READY_PULSES    = 4;
+  localparam int READY_ONE_STALL = 5;
   int          px_ready_mode    = READY_HIGH;
   int          px_ready_left    = 0;
   int          px_low_min       = 100;
@@ -62,6 +68,14 @@
   int          px_high_max      = 300;
   int          px_pulse_period  = 48;
   int          px_pulses        = 0;
+  int          px_stall_after   = 0;
+  int          px_stall_cycles  = 0;
+  int          px_stall_state   = 0;
+
+  // Latency of the pixels whose partial sums were taken from watch_first on
+  int          watch_first      = MAX_PIXELS;
+  int          watch_latency    = 0;
+  int          watch_pixel      = -1;
 
   // --------------------------------------------------------------------------
   // Samples before the rising edge of clk
@@ -176,6 +190,10 @@
     if (latency > latency_max) begin
       latency_max = int'(latency);
     end
+    if (px_received >= watch_first && latency > watch_latency) begin
+      watch_latency = int'(latency);
+      watch_pixel   = px_received;
+    end
     last_px_cycle = clk_cycle;
     px_received++;
   endfunction
@@ -201,6 +219,13 @@
     ps_cycle[ps_sent] = clk_cycle;
     ps_time[ps_sent]  = clk_edge_ns;
     ps_sent++;
+    if (ps_sent - px_received > outstanding_max) begin
+      outstanding_max = ps_sent - px_received;
+    end
+    if (ps_sent - px_received > OUTSTANDING_LIMIT) begin
+      fail($sformatf("partial sum %0d taken with %0d pixels outstanding, limit %0d",
+                     ps_sent - 1, ps_sent - 1 - px_received, OUTSTANDING_LIMIT - 1));
+    end
   endfunction
 
   // A beat that was offered and not taken is held unchanged
@@ -275,6 +300,20 @@
           px_ready_mode = READY_HIGH;
         end
       end
+      READY_ONE_STALL: begin
+        px_tready = 1'b1;
+        if (px_stall_state == 0 && ps_sent == px_stall_after + 1) begin
+          px_tready      = 1'b0;
+          px_ready_left  = px_stall_cycles - 1;
+          px_stall_state = 1;
+        end else if (px_stall_state == 1 && px_ready_left > 0) begin
+          px_tready = 1'b0;
+          px_ready_left--;
+        end else if (px_stall_state == 1) begin
+          watch_first    = ps_sent;
+          px_stall_state = 2;
+        end
+      end
       default: px_tready = random_percent(50);
     endcase
   endfunction
@@ -310,6 +349,11 @@
     px_check_count = 0;
     latency_max    = 0;
     last_px_cycle  = 0;
+    outstanding_max = 0;
+    px_stall_state = 0;
+    watch_first    = MAX_PIXELS;
+    watch_latency  = 0;
+    watch_pixel    = -1;
   endfunction
 
   task automatic wait_pixels(input int count, input real limit_ns);

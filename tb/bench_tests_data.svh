@@ -98,6 +98,39 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // latency: a pixel stall in mid-pass with partial sums offered throughout
+  // --------------------------------------------------------------------------
+
+  // After px_tready rises the backlog of the stall must not add to the
+  // latency of any partial sum taken from then on
+  task automatic test_latency();
+    watchdog_ns = 500_000.0;
+    power_up_reset();
+    load_case("latency");
+    program_case();
+    px_ready_mode   = READY_ONE_STALL;
+    px_stall_after  = 500;
+    px_stall_cycles = 100;
+    start_job();
+    wait_pixels(ps_total, job_limit_ns(2));
+
+    // The stall must fill the window of outstanding partial sums
+    if (outstanding_max != OUTSTANDING_LIMIT) begin
+      fail($sformatf("at most %0d partial sums outstanding in the stall, expected %0d",
+                     outstanding_max, OUTSTANDING_LIMIT));
+    end
+    if (watch_first == MAX_PIXELS) begin
+      fail("px_tready never rose after the stall");
+    end
+    $display("FIGURE stall_latency_cycles %0d", watch_latency);
+    if (watch_latency > LATENCY_LIMIT) begin
+      fail($sformatf("pixel %0d left %0d cycles after its partial sum, limit %0d (partial sums from %0d on)",
+                     watch_pixel, watch_latency, LATENCY_LIMIT, watch_first));
+    end
+    check_job_end(8'h00);
+  endtask
+
+  // --------------------------------------------------------------------------
   // sizes: N = 32 in full, N = 512 in part, refused sizes and view counts
   // --------------------------------------------------------------------------
 
