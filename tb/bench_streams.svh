@@ -52,6 +52,13 @@
   localparam int OUTSTANDING_LIMIT = 32;
   int          outstanding_max  = 0;
 
+  // Counts after each of the last three clk edges, newest first, and
+  // ps_tready at the last edge, for the ps_tready rule
+  int          ps_history [3]   = '{0, 0, 0};
+  int          px_history [3]   = '{0, 0, 0};
+  bit          ready_before     = 1'b0;
+  longint      first_pop_cycle  = -1;
+
   // px_tready: 0 high, 1 low, 2 random stretches, 3 random each cycle,
   // 4 high for one cycle in every px_pulse_period, px_pulses times, then high,
   // 5 high with one low of px_stall_cycles after partial sum px_stall_after
@@ -114,12 +121,35 @@
 
   function automatic void clk_work();
     check_core_reset_outputs();
+    check_ps_ready();
     monitor_pixels();
     retire_views();
     retire_partial_sums();
     drive_views();
     drive_partial_sums();
     drive_pixel_ready();
+    for (int slot = 2; slot > 0; slot--) begin
+      ps_history[slot] = ps_history[slot-1];
+      px_history[slot] = px_history[slot-1];
+    end
+    ps_history[0] = ps_sent;
+    px_history[0] = px_received;
+    ready_before  = s_ps_tready === 1'b1;
+  endfunction
+
+  // ps_tready at an edge may be high only while the partial sums taken up to
+  // two edges before, plus one if ps_tready was high at the edge before, less
+  // the pixels taken up to three edges before, number fewer than 32
+  function automatic void check_ps_ready();
+    int counted;
+    if (!s_stream_open || s_rst_n !== 1'b1 || s_ps_tready !== 1'b1) begin
+      return;
+    end
+    counted = ps_history[1] + int'(ready_before) - px_history[2];
+    if (counted >= OUTSTANDING_LIMIT) begin
+      fail($sformatf("ps_tready high with %0d partial sums counted as outstanding, limit %0d",
+                     counted, OUTSTANDING_LIMIT - 1));
+    end
   endfunction
 
   // No port takes a transfer while the logic behind it is in reset: the
@@ -189,6 +219,9 @@
     latency = clk_cycle - ps_cycle[px_received];
     if (latency > latency_max) begin
       latency_max = int'(latency);
+    end
+    if (px_stall_state == 2 && first_pop_cycle < 0) begin
+      first_pop_cycle = clk_cycle;
     end
     if (px_received >= watch_first && latency > watch_latency) begin
       watch_latency = int'(latency);
@@ -350,6 +383,10 @@
     latency_max    = 0;
     last_px_cycle  = 0;
     outstanding_max = 0;
+    ps_history     = '{0, 0, 0};
+    px_history     = '{0, 0, 0};
+    ready_before   = 1'b0;
+    first_pop_cycle = -1;
     px_stall_state = 0;
     watch_first    = MAX_PIXELS;
     watch_latency  = 0;

@@ -122,6 +122,12 @@
     if (watch_first == MAX_PIXELS) begin
       fail("px_tready never rose after the stall");
     end
+    // The first pixel handshake after the stall frees a place, and the next
+    // partial sum is taken at the third edge after it
+    if (ps_cycle[watch_first] - first_pop_cycle != 3) begin
+      fail($sformatf("first partial sum after the stall taken %0d edges after the first pixel, expected 3",
+                     ps_cycle[watch_first] - first_pop_cycle));
+    end
     $display("FIGURE stall_latency_cycles %0d", watch_latency);
     if (watch_latency > LATENCY_LIMIT) begin
       fail($sformatf("pixel %0d left %0d cycles after its partial sum, limit %0d (partial sums from %0d on)",
