@@ -204,7 +204,7 @@ The findings are listed below.
      - high
      - The accumulator moved into a 460 um spine beside its ports and u_ve2's and
        u_ve3's contribution ports. Each cut's nets and tracks are counted in the
-       specification (section 7.4), and no cut is used above 62%.
+       specification (section 7.4), and no cut is used above 63%.
      - top global route, 0 overflow, no guide over the detour limit
        (runs/2026-12-25_top_redesign.rst); top SIGNOFF PASS on 3d80238
        (runs/2026-12-25_top_signoff3.rst)
@@ -264,7 +264,7 @@ The findings are listed below.
        vertical edge, with 192 engine pins instead of 193 and with a TopMetal1 pitch of
        2.28 um instead of 3.28, and came to about 77% instead of 63%.
      - medium
-     - The strip is 110 um wide (62% with every net counted).
+     - The strip is 110 um wide (63% with every net counted).
      - own check layout and global route on 3d80238, 0 overflow
    * - R6.4
      - The track table deducted Metal5 straps only over the SRAMs while the power
@@ -276,11 +276,12 @@ The findings are listed below.
      - global route on 3d80238, 0 overflow at 18.5%
    * - R6.5
      - At N = 32 a pass is exactly as long as the next view load, which starts only
-       after the last pixel of the pass before has passed the SRAM read stage, so each
-       later pass waits about 15 to 25 cycles.
+       after the last pixel of the pass two before has passed the SRAM read stage, so
+       with every stream at full rate passes 2, 4, 6 and so on wait 28 cycles and
+       passes 1, 3, 5 and so on follow without a gap, 14 cycles a pass on average.
      - medium
      - Documented (specification, section 3.1). The bound N >= 32 stays, because the
-       specification sets it and the wait costs about 2% at that size only.
+       specification sets it and the wait costs about 1.4% at that size only.
      - bench run sizes (N = 32, one pass); the wait of later passes is not measured
    * - R6.6
      - geo_center is called static while a job runs, but the plan did not say what

@@ -197,6 +197,9 @@ high, while all of the following hold.
   0 and 1 are taken at once after START.
 - No BIST run is active and the core is not in reset.
 
+vs_tready can also be low for one cycle when only one beat that the job and the free
+slots allow is left and, in the cycle before, vs_tready was high and vs_tvalid low.
+
 Framing always follows the beat count. vs_tlast high on a beat other than 255, or low on
 beat 255, sets EVENTS.VS_LAST_ERROR and changes nothing else.
 
@@ -213,25 +216,30 @@ while all of the following hold.
 
 - A pass is active and its four views are loaded.
 - Each engine's shadow geometry for the current row is complete.
-- Fewer than 32 partial sums are outstanding, counting the handshakes of this cycle and
-  the cycle before, and the count drops on the second rising edge after each pixel
-  handshake.
+- The partial sums taken up to two rising edges before, plus one if ps_tready was high
+  at the edge before, less the pixels taken up to three edges before, number fewer
+  than 32.
 - No BIST run is active and the core is not in reset.
+
+ps_tready can also be low for one cycle when only one more partial sum is allowed by
+the loaded views or by the outstanding count and, in the cycle before, ps_tready was
+high and ps_tvalid low.
 
 A partial sum is outstanding from its handshake until its pixel's handshake, so at most
 32 are outstanding at any time. When px_tready is held low, ps_tready falls with 32
-outstanding and is high again on the second rising edge after the next pixel handshake.
+outstanding, and the next partial sum can be taken at the third rising edge after the
+pixel handshake that ends the stall.
 
 Each partial sum leaves as one pixel on px, in the order taken, with the four views'
 contributions added and the sum saturated. px_tlast is high on pixel N*N-1 of each pass.
 The latency from a partial-sum handshake to its pixel's handshake is at most 32 cycles
 while px_tready is high, because no partial sum is taken with more than 31 pixels ahead
-of it. It is 27 cycles in the design as built with px_tready high throughout, and up to
-30 cycles for partial sums taken behind the backlog of a pixel stall. With ps_tvalid and
-px_tready held high and the views loaded in time, one pixel moves in every cycle, and a
-pass of N*N pixels takes N*N cycles plus the latency. px_tready may be held low for any
-time, and no pixel is lost. The first pixel of pass p+1 may follow the last pixel of
-pass p in the next cycle.
+of it. It is 27 cycles in the design as built with px_tready high throughout, and 29
+cycles at most for partial sums taken behind the backlog of a pixel stall in the
+testbench's latency run. With ps_tvalid and px_tready held high and the views loaded in
+time, one pixel moves in every cycle, and a pass of N*N pixels takes N*N cycles plus the
+latency. px_tready may be held low for any time, and no pixel is lost. The first pixel
+of pass p+1 may follow the last pixel of pass p in the next cycle.
 
 
 5. Register port
@@ -279,7 +287,9 @@ Offset         Name         Access       Reset        Fields
 =============  ===========  ===========  ===========  =======================================
 
 Offsets 0x01C and 0x034 to 0x7FC are unmapped. The TABLE holds 512 words of {sin[15:0],
-cos[15:0]}, each half signed Q1.14, and a read returns the word last written.
+cos[15:0]}, each half signed Q1.14, and a read returns the word last written. A memory
+BIST run overwrites every TABLE word, so the table is written again after a run and
+before the next START.
 
 The STATUS fields are listed below.
 
@@ -290,9 +300,10 @@ JOB_BUSY       0        high from the cycle after an accepted START until the la
                         the last pass has left px
 BIST_BUSY      1        a memory BIST run is active
 LOADER_BUSY    2        the loader still has views of the running job to take
-PASS           24:16    index of the pass whose partial sums are being taken, kept at the
-                        last pass's index after the job until the next accepted START,
-                        which sets it to 0
+PASS           24:16    index of the pass whose partial sums are being taken. It moves to
+                        p+1 once the last partial sum of pass p has been taken. After the
+                        last pass it keeps that pass's index until the next accepted
+                        START, which sets it to 0
 =============  =======  =====================================================================
 
 BIST_STATUS.FAIL bit 4e+k is engine e's SRAM k (numbered as bist_fail), bit 16 is the
@@ -416,10 +427,11 @@ those instructions tap_tdo carries tap_bsr_tdo. tap_tdo and tap_tdo_en change on
 falling edge of tck, and tap_tdo_en is high in Shift-IR and Shift-DR.
 
 MBIST_CONTROL captures its current update register and takes the shifted value at
-Update-DR. Its update register is cleared by a TAP reset. MBIST_STATUS captures the BIST
-control's fail, done and busy through two-flop synchronisers on tck, so the captured
-value can be up to 3 tck cycles old, and fail is stable whenever done is 1. An Update-DR
-of MBIST_STATUS has no effect.
+Update-DR, on the falling edge of tck. Its update register is cleared in
+Test-Logic-Reset, whether that state is reached through trst_n or through tap_tms.
+MBIST_STATUS captures the BIST control's fail, done and busy through two-flop
+synchronisers on tck, so the captured value can be up to 3 tck cycles old, and fail is
+stable whenever done is 1. An Update-DR of MBIST_STATUS has no effect.
 
 6.2 Memory BIST from the TAP
 ----------------------------
@@ -429,20 +441,32 @@ A run is made as follows.
 1. Shift MBIST_CONTROL with start 1 and the mode (0 solid, 1 checkerboard) and update
    it. The mode may be written in the same update as start, and it must not change while
    start is 1.
-2. Poll MBIST_STATUS until busy is 0 and done is 1. A run takes about 2,570 clk cycles
-   (18.4 us).
+2. Poll MBIST_STATUS. The first capture after the update of step 1 reads busy 1 if the
+   start was accepted. If it reads busy 0, the start was refused (BIST_REFUSED), and
+   done and fail still hold the previous run's result. Otherwise poll until busy is 0
+   and done is 1. A run takes about 2,570 clk cycles (18.4 us).
 3. Read the 18 fail bits. A bit at 1 marks a failing SRAM.
 4. Shift MBIST_CONTROL with start 0 and update it before the next run.
 
 The core takes a start as a rising edge of the synchronised start level. The mode is
 taken from its synchroniser at least one clk cycle after the edge is seen, so a mode
-written with start is always the run's mode. A start is accepted only when no job runs,
-the loader is idle, and no CONTROL write or TABLE access is being carried out in the
-core. Otherwise it is refused, BIST_REFUSED is set, and busy, done and fail keep their
-values, so the TAP alone sees a refusal as a run that never begins. A start edge while a
-run is active is ignored and sets no event. During a run vs_tready and ps_tready are
-low, and AHB-Lite accesses to config registers and TABLE, and START, get ERROR. Only
-completion or a core reset ends a run.
+written with start is always the run's mode.
+
+After an accepted start, busy rises at the fourth or fifth rising edge of clk after the
+update of step 1, at most 35.7 ns later, and reaches MBIST_STATUS through its two-flop
+synchroniser on tck. By the design's synchroniser depth and the stated clock periods,
+busy has therefore crossed to tck at most 2.5 tck cycles after the update. The shortest
+scan from that update to the first Capture-DR of MBIST_STATUS passes Select-DR-Scan,
+Select-IR-Scan, Capture-IR, four Shift-IR cycles, Exit1-IR, Update-IR, Select-DR-Scan
+and Capture-DR, so that capture comes at least 11.5 tck cycles after the update. A run
+lasts about 367 tck cycles, so that capture reads busy 1.
+
+A start is accepted only when no job runs, the loader is idle, and no CONTROL write or
+TABLE access is being carried out in the core. Otherwise it is refused, BIST_REFUSED is
+set, and busy, done and fail keep their values, so the TAP sees a refusal as busy 0 at
+the first poll of step 2. A start edge while a run is active is ignored and sets no
+event. During a run vs_tready and ps_tready are low, and AHB-Lite accesses to config
+registers and TABLE, and START, get ERROR. Only completion or a core reset ends a run.
 
 
 7. Resets at the ports

@@ -254,11 +254,13 @@ row is at least 32 cycles long, so the writes always fit, and rows and passes fo
 other without a gap. The slot parity and the row-start flag travel with each pixel, so
 the first pixel of pass p+1 can follow the last pixel of pass p in the next cycle.
 
-At N = 32 a pass lasts exactly the 1,024 cycles of a view load. Because a slot is
-written only after the last pixel of the pass before has passed every engine's SRAM read
-stage (section 4.3), the load of pass p+1 ends some 15 to 25 cycles after pass p, and
-each later pass waits that long for its views. From N = 33 the load ends within the
-pass, and passes follow each other without a gap.
+A pass of 32 x 32 pixels lasts exactly the 1,024 cycles of a view load. Passes 0 and 1
+load back to back after START, and a slot is written only after the last pixel of the
+pass two before has passed every engine's SRAM read stage (section 4.3), so the first
+beat of pass p comes 26 cycles after the last partial sum of pass p-2. At N = 32, with
+every stream at full rate, passes 2, 4, 6 and so on wait 28 cycles for their views and
+passes 1, 3, 5 and so on follow without a gap, 14 cycles a pass on average. From N = 33
+the load ends within the pass, and passes follow each other without a gap.
 
 The sequencer computes the set-up of the next pass (du, du_row, u_row0, dt, dt_row and
 t_row0 of section 2.2 for each of its four views) while the current pass runs, and the
@@ -295,7 +297,7 @@ After px_tready has been low, pixels leave at most one per cycle, so a partial s
 behind a backlog waits for every pixel ahead of it. The outstanding count of section 3.4
 holds that backlog to 31 pixels, which keeps the latency within the bound once px_tready
 is high again. The latency run stalls px_tready for 100 cycles in mid-pass with partial
-sums offered in every cycle, and measures 30 cycles at most for the partial sums taken
+sums offered in every cycle, and measures 29 cycles at most for the partial sums taken
 after px_tready rose (FIGURE stall_latency_cycles).
 
 3.3 Engine stages
@@ -344,17 +346,18 @@ after its pixel's handshake.
 A partial sum is outstanding from its handshake until its pixel's handshake. The
 accumulator counts outstanding partial sums, up at the registered partial-sum handshake
 and down one cycle after each pixel handshake, so px_tready, which arrives late in the
-cycle, stays off the ps_tready path. ps_tready is registered, so the next ready is formed
-with the handshake of this cycle and that of the cycle before still uncounted, and
-ps_tready is high only while the count plus those two is below 32. At most 32 partial
-sums are therefore outstanding, and a new one never has more than 31 pixels ahead of it.
+cycle, stays off the ps_tready path. ps_tready is registered, so the handshake of the
+cycle before and a handshake in this cycle are not yet counted when the next ready is
+formed. The next ready is high only while the count, plus one for the registered
+handshake and one if ps_tready is high now, is below 32. At most 32 partial sums are
+therefore outstanding, and a new one never has more than 31 pixels ahead of it.
 
 With px_tready high the count stays low enough for ps_tready to stay high, and one pixel
 moves in every cycle, as the workload run shows. Every outstanding partial sum owns an
 entry from its handshake until its read-out, so at most 32 of the 40 entries are ever in
 use, and px_tready can be held low for any time without losing a pixel. ps_tready then
-falls with 32 partial sums outstanding and is high again on the second rising edge after
-the pixel handshake that frees a place.
+falls with 32 partial sums outstanding, and the next partial sum is taken at the third
+rising edge after the pixel handshake that frees a place.
 
 Each place of the pixel FIFO is used again 4 cycles after it was filled, so 4 places are
 exactly what one pixel per cycle needs, with no margin. The workload run shows that rate
@@ -778,12 +781,18 @@ Metal2      vertical    0.48        35%                                 1.35
 Metal3      horizontal  0.42        30%                                 1.67
 Metal4      vertical    0.48        15%                                 1.77
 Metal5      horizontal  0.42        15%        over the SRAMs only      2.02
-TopMetal1   vertical    3.28        15%        2 x 2.2 um each 30 um    0.20
-TopMetal2   horizontal  4.00        15%        2 x 4 um each 40 um      0.15
+TopMetal1   vertical    3.28        15%        2 x 2.2 um each 15 um    0.15
+TopMetal2   horizontal  4.00        15%        2 x 5 um each 40 um      0.13
 ==========  ==========  ==========  =========  =======================  ==============
 
-A horizontal cut is thus crossed on 3.33 tracks per um and a vertical cut on 3.84. The
-nets that cross each cut of the top, counted from the ports of the units and of the
+A layer gives one track per pitch, less the share set aside, on the part of each strap
+pitch that a strap pair leaves free. A TopMetal1 pair (two 2.2 um straps 2 um apart)
+leaves 8.6 um of every 15 um, which gives 0.85 x 8.6 / (15 x 3.28) = 0.15 tracks per um.
+A TopMetal2 pair (two 5 um lines 5 um apart) leaves 25 um of every 40 um, which gives
+0.85 x 25 / (40 x 4.00) = 0.13. A horizontal cut is thus crossed on 3.27 tracks per um
+and a vertical cut on 3.82.
+
+The nets that cross each cut of the top, counted from the ports of the units and of the
 engine, are listed below. The engine has 193 signal pins. 148 are the same for all four
 engines (pix 3, geo_sel and geo_data 34, geo_center 32, vw_slot, vw_addr and vw_data
 73, bist_start, bist_mode, test_mode, scan_en, rst_n and clk), and 45 are its own.
@@ -791,20 +800,24 @@ engines (pix 3, geo_sel and geo_data 34, geo_center 32, vw_slot, vw_addr and vw_
 ==============================  ===========  =============================================  ====  ======  =====
 Cut                             Length (um)  Nets by interface                              Nets  Tracks  Use
 ==============================  ===========  =============================================  ====  ======  =====
-Spine's head (y 792.22)         460          shared engine inputs 148, own inputs and BIST  254   1,532   17%
+Spine's head (y 792.22)         460          shared engine inputs 148, own inputs and BIST  254   1,504   17%
                                              of u_ve2 and u_ve3 18, contributions of u_ve0
                                              and u_ve1 68, accumulator to hub 20
-Register channel's mouth        120          register file to sequencer and table about     286   461     62%
+Register channel's mouth        120          register file to sequencer and table about     286   458     62%
 (x 1,284.80)                                 200, geo_center 32, BIST and TAP about 30,
                                              scan and test 26
-Strip's foot (y 1,228.50)       110          u_ve0's pins 193, view-stream pins of the      228   366     62%
+Strip's foot (y 1,228.50)       110          u_ve0's pins 193, view-stream pins of the      228   360     63%
                                              notch's vertical edge 34, clock trunk 1
-u_ve1's port edge               250          u_ve1's pins 193                               193   960     20%
-u_ve2's and u_ve3's port edges  250 each     each engine's pins 193                         193   960     20%
+u_ve1's port edge               250          u_ve1's pins 193                               193   955     20%
+u_ve2's and u_ve3's port edges  250 each     each engine's pins 193                         193   955     20%
 Spine's foot (south edge)       460          ps 35, px 35, clk, rst_n                       72    pins    
 ==============================  ===========  =============================================  ====  ======  =====
 
-No cut is used above 62%. On the first L the spine's head was 120 um wide, about 400
+The spine's three riser pairs (section 9.1) take about 160 um of its head on TopMetal1
+with their clearances, which the table does not deduct. They take about 24 of its 1,504
+tracks, and its use stays at 17%.
+
+No cut is used above 63%. On the first L the spine's head was 120 um wide, about 400
 tracks for the same buses and for the accumulator's ports, while the accumulator's
 cells filled the hub's foot that those nets had to cross.
 
@@ -881,8 +894,8 @@ Engine     TopMetal1    straps 3 um wide at a 60 um pitch per rail, over the
                         engine's full height, which are the engine's supply pins
 Top        Metal1       standard-cell rails in the top's own regions
 Top        Metal5       straps over the table SRAMs
-Top        TopMetal1    straps 2.2 um wide at a 30 um pitch in the top's own
-                        regions
+Top        TopMetal1    straps 2.2 um wide and 2 um apart at a 15 um pitch per
+                        rail, in the top's own regions
 Top        TopMetal1    risers in the gaps between the engines' straps, in the
                         edge margins and in the spine
 Top        TopMetal2    lines 5 um wide and 5 um apart at a 40 um pitch per
@@ -905,16 +918,17 @@ and the other 14 stay free for the top's signals.
 
 Each rail has five taps from the chip's TopMetal2 grid. Three are on the south edge
 (under u_ve2, at the spine and under u_ve3) and two on the west edge (at u_ve1 and
-u_ve0), so each leg of the L is fed from its own edge. A south tap is a TopMetal2 pad
-on the foot of a wide riser (41 um under an engine, 40 um in the spine), which takes
-the tap's current up into every line it crosses. A west tap widens one TopMetal2 line
-at the die's edge to 25 um, over the two margin risers, which spread the current to
-the lines above and below. The taps are the level's only supply pins. Their places
-are listed in the Integration Notes, section 4.
+u_ve0), so each leg of the L is fed from its own edge. A south tap is a TopMetal2 pad of
+30 x 17.5 um on the foot of a tap riser 30 um wide (under an engine and in the spine),
+which takes the tap's current up into every line it crosses. No riser is wider, because
+TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1 of the PDK). A west tap widens
+one TopMetal2 line at the die's edge to 25 um, over the two margin risers, which spread
+the current to the lines above and below. The taps are the level's only supply pins.
+Their places are listed in the Integration Notes, section 4.
 
 TopMetal2 lines wider than 5 um keep 5 um to any line that runs beside them for more
 than 50 um, as rule TM2.bR of the PDK requires. The lines are 5 um wide, so the rule
-applies only to the tap pads, which are at most 41 um long and keep 5 um to every
+applies only to the tap pads, which are at most 39.3 um long and keep 5 um to every
 line of the other rail.
 
 9.2 Static IR drop
@@ -953,25 +967,30 @@ Current per rail at 1.25 x peak                   216.9 mA
 Current per engine and rail                       35.2 mA
 Even share of one tap                             34.7 mA
 Engine strap crossings per rail and engine        about 400, 0.09 mA each
-Tap riser, 41 um, over an engine's height         0.39 Ohm
+Tap riser, 30 um, over an engine's height         0.53 Ohm
 Riser, 15 um, over an engine's height             1.05 Ohm
 TopMetal2 line, 5 um, between two risers          0.70 Ohm
-Pad to tap riser, 160 TopVia2 cuts                14 mOhm
+Pad to tap riser, 120 TopVia2 cuts                18 mOhm
 Riser to line, 14 cuts (15 um riser)              0.16 Ohm
 ================================================  =====================
 
-A tap riser that carried a whole tap's current over an engine's height would drop
-about 6.7 mV (half of 34.7 mA times 0.39 Ohm), and the lines take most of it sideways
-within the first few crossings, so the top's drop stays well within its share. Because
-each tap carries about one fifth of the load, the legs draw little from each other.
-The analysis below puts 1.2 mA between the west leg and the hub, so the inner corner
-needs no wider lines.
+The resistances use the technology LEF's values, 0.021 Ohm per square for TopMetal1,
+0.0145 Ohm per square for TopMetal2 and 2.2 Ohm per TopVia2 cut. A tap riser over an
+engine's height is 0.021 x 752.22 / 30 = 0.53 Ohm, and a south pad joins its riser
+through 15 x 8 cuts, 2.2 / 120 = 18 mOhm. A tap riser that carried a whole tap's current
+over an engine's height would drop about 9.2 mV (half of 34.7 mA times 0.53 Ohm), and
+the lines take most of it sideways within the first few crossings, so the top's drop
+stays within its share of 13.2 mV. Because each tap carries about one fifth of the load,
+the legs draw little from each other. The analysis below puts 1.2 mA between the west
+leg and the hub, so the inner corner needs no wider lines.
 
 The drop was estimated on the placed top of the present floorplan (die 3,029.76 x
-2,457.00 um, before the clock tree) with OpenROAD's static analysis, outside the flow. The taps were the only feed, each
-engine's current was drawn at its TopVia2 crossings in equal parts, and each top cell
-took its power from the last routed top, scaled to 39.5 mW. The results are listed
-below.
+2,457.00 um, before the clock tree) with OpenROAD's static analysis, outside the flow.
+The taps were the only feed, each engine's current was drawn at its TopVia2 crossings
+in equal parts, and each top cell took its power from the last routed top, scaled to
+39.5 mW. The grid of that estimate had tap risers 41 um wide (40 um in the spine) and
+TopMetal1 pairs every 30 um, and the estimate was not repeated on the grid as built.
+The results are listed below.
 
 ======  ==========  ===========  ==============  ==============================
 Rail    At peak     At 1.25 x    Engine pins     Worst place
