@@ -43,7 +43,6 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=latency",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2",
       "+test=registers",

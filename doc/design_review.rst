@@ -524,5 +524,5 @@ The findings are listed below.
        the registered handshake to one cycle after the pixel handshake
        (specification, section 3.4). The free-entry count is gone, since the
        outstanding count bounds the entries in use to 32.
-     - bench run latency (FIGURE stall_latency_cycles, at most 32 outstanding in
-       every run)
+     - bench runs stalls (a stall in mid-pass, stall latency 29 cycles), and the
+       outstanding rule held in every run

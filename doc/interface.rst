@@ -236,7 +236,7 @@ The latency from a partial-sum handshake to its pixel's handshake is at most 32 
 while px_tready is high, because no partial sum is taken with more than 31 pixels ahead
 of it. It is 27 cycles in the design as built with px_tready high throughout, and 29
 cycles at most for partial sums taken behind the backlog of a pixel stall in the
-testbench's latency run. With ps_tvalid and px_tready held high and the views loaded in
+testbench's stalls runs. With ps_tvalid and px_tready held high and the views loaded in
 time, one pixel moves in every cycle, and a pass of N*N pixels takes N*N cycles plus the
 latency. px_tready may be held low for any time, and no pixel is lost. The first pixel
 of pass p+1 may follow the last pixel of pass p in the next cycle.

@@ -296,9 +296,9 @@ measures 27 cycles (FIGURE latency_cycles) and 32,794 cycles for its 32,768 pixe
 After px_tready has been low, pixels leave at most one per cycle, so a partial sum taken
 behind a backlog waits for every pixel ahead of it. The outstanding count of section 3.4
 holds that backlog to 31 pixels, which keeps the latency within the bound once px_tready
-is high again. The latency run stalls px_tready for 100 cycles in mid-pass with partial
-sums offered in every cycle, and measures 29 cycles at most for the partial sums taken
-after px_tready rose (FIGURE stall_latency_cycles).
+is high again. The bench's stalls runs hold px_tready low for 100 cycles in mid-pass
+with partial sums offered in every cycle, and measure 29 cycles at most for the partial
+sums taken after px_tready rose.
 
 3.3 Engine stages
 -----------------

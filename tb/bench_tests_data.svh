@@ -50,7 +50,48 @@
   endtask
 
   // --------------------------------------------------------------------------
-  // stalls: gaps on every stream and long px_tready lows
+  // Pixel stall in mid-pass with partial sums offered throughout
+  // --------------------------------------------------------------------------
+
+  // After px_tready rises the backlog of the stall must not add to the
+  // latency of any partial sum taken from then on
+  task automatic run_stall_latency();
+    load_case("latency");
+    program_case();
+    vs_gap_percent  = 0;
+    ps_gap_percent  = 0;
+    px_ready_mode   = READY_ONE_STALL;
+    px_stall_after  = 500;
+    px_stall_cycles = 100;
+    start_job();
+    wait_pixels(ps_total, job_limit_ns(2));
+
+    // The stall must fill the window of outstanding partial sums
+    if (outstanding_max != OUTSTANDING_LIMIT) begin
+      fail($sformatf("at most %0d partial sums outstanding in the stall, expected %0d",
+                     outstanding_max, OUTSTANDING_LIMIT));
+    end
+    if (watch_first == MAX_PIXELS) begin
+      fail("px_tready never rose after the stall");
+    end
+
+    // The first pixel handshake after the stall frees a place, and the next
+    // partial sum is taken at the third edge after it
+    if (ps_cycle[watch_first] - first_pop_cycle != 3) begin
+      fail($sformatf("first partial sum after the stall taken %0d edges after the first pixel, expected 3",
+                     ps_cycle[watch_first] - first_pop_cycle));
+    end
+    note($sformatf("stall latency at most %0d cycles from partial sum %0d on",
+                   watch_latency, watch_first));
+    if (watch_latency > LATENCY_LIMIT) begin
+      fail($sformatf("pixel %0d left %0d cycles after its partial sum, limit %0d (partial sums from %0d on)",
+                     watch_pixel, watch_latency, LATENCY_LIMIT, watch_first));
+    end
+    check_job_end(8'h00);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stalls: a stall in mid-pass, gaps on every stream and long px_tready lows
   // --------------------------------------------------------------------------
 
   // Entries of the completion buffer
@@ -59,6 +100,9 @@
   task automatic test_stalls();
     watchdog_ns = 2_000_000.0;
     power_up_reset();
+
+    // One pass of 64 x 64 with px_tready low for 100 cycles
+    run_stall_latency();
 
     // Three passes back to back with stretches of px_tready low
     load_case_repeated("small", 3);
@@ -82,9 +126,9 @@
     finish_job(8'h00, 12);
 
     // One pass with px_tready high for a single cycle after each long low.
-    // Each pulse takes one pixel and the next partial sum refills the
-    // buffer, so the oldest waiting pixel steps through every entry of the
-    // completion buffer while the buffer is full.
+    // Each pulse takes one pixel and the next partial sum takes its place, so
+    // the oldest waiting pixel steps through every entry of the completion
+    // buffer with 32 partial sums outstanding.
     load_case("small");
     program_case();
     vs_gap_percent  = 0;
@@ -95,45 +139,6 @@
     px_ready_mode   = READY_PULSES;
     start_job();
     finish_job(8'h00, 12);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // latency: a pixel stall in mid-pass with partial sums offered throughout
-  // --------------------------------------------------------------------------
-
-  // After px_tready rises the backlog of the stall must not add to the
-  // latency of any partial sum taken from then on
-  task automatic test_latency();
-    watchdog_ns = 500_000.0;
-    power_up_reset();
-    load_case("latency");
-    program_case();
-    px_ready_mode   = READY_ONE_STALL;
-    px_stall_after  = 500;
-    px_stall_cycles = 100;
-    start_job();
-    wait_pixels(ps_total, job_limit_ns(2));
-
-    // The stall must fill the window of outstanding partial sums
-    if (outstanding_max != OUTSTANDING_LIMIT) begin
-      fail($sformatf("at most %0d partial sums outstanding in the stall, expected %0d",
-                     outstanding_max, OUTSTANDING_LIMIT));
-    end
-    if (watch_first == MAX_PIXELS) begin
-      fail("px_tready never rose after the stall");
-    end
-    // The first pixel handshake after the stall frees a place, and the next
-    // partial sum is taken at the third edge after it
-    if (ps_cycle[watch_first] - first_pop_cycle != 3) begin
-      fail($sformatf("first partial sum after the stall taken %0d edges after the first pixel, expected 3",
-                     ps_cycle[watch_first] - first_pop_cycle));
-    end
-    $display("FIGURE stall_latency_cycles %0d", watch_latency);
-    if (watch_latency > LATENCY_LIMIT) begin
-      fail($sformatf("pixel %0d left %0d cycles after its partial sum, limit %0d (partial sums from %0d on)",
-                     watch_pixel, watch_latency, LATENCY_LIMIT, watch_first));
-    end
-    check_job_end(8'h00);
   endtask
 
   // --------------------------------------------------------------------------

@@ -156,7 +156,6 @@ module monetite_bp_tb;
     case (test_name)
       "workload":     test_workload();
       "stalls":       test_stalls();
-      "latency":      test_latency();
       "resets":       test_resets();
       "registers":    test_registers();
       "sizes":        test_sizes();
