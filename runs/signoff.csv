@@ -13,7 +13,7 @@ bp_view_engine,exceptions,4
 bp_view_engine,hold_slack_ns,0.025249
 bp_view_engine,max_delays_ns,2.856
 bp_view_engine,period_ns,7.14
-bp_view_engine,power_mw,42.4154
+bp_view_engine,power_mw,45.8217
 bp_view_engine,setup_slack_ns,0.036946
 bp_view_engine,synth_cells,17923
 bp_view_engine,timed_endpoints,10845
