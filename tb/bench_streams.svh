@@ -367,30 +367,30 @@
 
   // Counters cleared for a new job; the sources stay stopped
   function automatic void stream_clear();
-    vs_sent        = 0;
-    vs_total       = 0;
-    vs_run         = 1'b0;
-    vs_flip_a      = -1;
-    vs_flip_b      = -1;
-    ps_sent        = 0;
-    ps_total       = 0;
-    ps_run         = 1'b0;
-    ps_flip_a      = -1;
-    ps_flip_b      = -1;
-    ps_stop_at     = MAX_PIXELS;
-    px_received    = 0;
-    px_check_count = 0;
-    latency_max    = 0;
-    last_px_cycle  = 0;
+    vs_sent         = 0;
+    vs_total        = 0;
+    vs_run          = 1'b0;
+    vs_flip_a       = -1;
+    vs_flip_b       = -1;
+    ps_sent         = 0;
+    ps_total        = 0;
+    ps_run          = 1'b0;
+    ps_flip_a       = -1;
+    ps_flip_b       = -1;
+    ps_stop_at      = MAX_PIXELS;
+    px_received     = 0;
+    px_check_count  = 0;
+    latency_max     = 0;
+    last_px_cycle   = 0;
     outstanding_max = 0;
-    ps_history     = '{0, 0, 0};
-    px_history     = '{0, 0, 0};
-    ready_before   = 1'b0;
+    ps_history      = '{0, 0, 0};
+    px_history      = '{0, 0, 0};
+    ready_before    = 1'b0;
     first_pop_cycle = -1;
-    px_stall_state = 0;
-    watch_first    = MAX_PIXELS;
-    watch_latency  = 0;
-    watch_pixel    = -1;
+    px_stall_state  = 0;
+    watch_first     = MAX_PIXELS;
+    watch_latency   = 0;
+    watch_pixel     = -1;
   endfunction
 
   task automatic wait_pixels(input int count, input real limit_ns);
