@@ -25,6 +25,8 @@
   int          vs_gap_percent   = 0;
   int          vs_flip_a        = -1;
   int          vs_flip_b        = -1;
+  int          vs_idle_period   = 0;
+  int          vs_idle_beat     = -1;
 
   logic [31:0] ps_word [MAX_PIXELS];
   longint      ps_cycle [MAX_PIXELS];
@@ -269,7 +271,15 @@
       return;
     end
     vs_real = 1'b0;
-    if (vs_run && vs_sent < vs_total && !random_percent(vs_gap_percent)) begin
+
+    // With vs_idle_period set, one idle cycle in front of the last beat of
+    // each period
+    if (vs_run && vs_sent < vs_total && vs_idle_period > 0
+        && vs_sent % vs_idle_period == vs_idle_period - 1 && vs_idle_beat != vs_sent) begin
+      vs_idle_beat = vs_sent;
+      vs_tvalid    = 1'b0;
+      vs_tlast     = 1'b0;
+    end else if (vs_run && vs_sent < vs_total && !random_percent(vs_gap_percent)) begin
       vs_real   = 1'b1;
       vs_tvalid = 1'b1;
       vs_tdata  = vs_beat[vs_sent];
@@ -372,6 +382,8 @@
     vs_run          = 1'b0;
     vs_flip_a       = -1;
     vs_flip_b       = -1;
+    vs_idle_period  = 0;
+    vs_idle_beat    = -1;
     ps_sent         = 0;
     ps_total        = 0;
     ps_run          = 1'b0;

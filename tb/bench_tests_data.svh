@@ -194,14 +194,17 @@
     clk_cycles(50);
 
     // 128 views (32 passes), the smallest view count whose pass count needs
-    // bit 5. Junk is offered after the last view and after the last partial
-    // sum, and must not be taken.
+    // bit 5. vs is idle for one cycle in front of the last beat of each pass.
+    // Junk is offered after the last view and after the last partial sum,
+    // and must not be taken.
     load_case_repeated("small", 32);
     program_case();
+    vs_idle_period = 4 * BEATS_PER_VIEW;
     start_job();
     vs_offer_idle = 1'b1;
     ps_offer_idle = 1'b1;
     finish_job(8'h00, 2);
+    vs_idle_period = 0;
     reg_expect(REG_VIEW_COUNT, 32'd128);
 
     // Sizes and view counts outside the rules
