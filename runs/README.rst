@@ -243,6 +243,17 @@ reach that stage.
      - 0
      - 0 (top's trunk step 32, step dropped)
      - engine 53.36%, top 59.59%
+   * - Clean make signoff of ef46ba5 (mended accumulator, workload samples of random
+       sign), engine signoff run --record on that build
+     - ef46ba5, a74c8f0
+     - engine GDS, engine-signoff failed record alone (power 45.82 mW), then SIGNOFF
+       PASS (31) with --record; top route reached, ECO running when written
+     - engine +0.037; top at global route -0.230 (flow), before ECO -0.203
+     - engine 0; top -4.52 at global route (flow)
+     - engine +0.025
+     - 0 (both levels)
+     - 0 (top route after five antenna rounds)
+     - engine 53.4%, top 59.7% at fill
 
 2. Records
 ==========
@@ -275,3 +286,6 @@ The records below give the tool's lines, the diagnosis and what followed.
   with decap, and the first two builds of release 1.1.
 * ``2026-12-26_top_port_hold.rst``: the top's port hold against sign-off's per-corner
   reference registers, the trunk rule at u_ve3's pin and the trunk step's antenna round.
+* ``2026-12-27_latency_peak_power.rst``: the latency after a pixel stall, its bench
+  case and mend, the peak-power stimulus of random sign, and the clean make signoff of
+  ef46ba5.

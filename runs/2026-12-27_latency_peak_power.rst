@@ -1,0 +1,130 @@
+==============================================================
+Run record: latency after a pixel stall, and peak power stimulus
+==============================================================
+
+1. Latency after a pixel stall
+==============================
+
+The accumulator formed ps_tready from the completion buffer's free entries and the
+issue credit alone. With the read-out register and the 4-place pixel FIFO, up to 45
+pixels could be outstanding. Once px_tready had stalled with partial sums offered in
+every cycle, the backlog never drained, because pixels then left exactly as fast as
+partial sums were taken, and a partial sum taken after the stall waited for every pixel
+ahead of it.
+
+Both stalls runs of the bench now open with a stall in mid-pass. Case latency (64 x 64,
+4 views, u in [0.5, 1)) is driven with vs and ps offered in every cycle and px_tready low
+for 100 cycles from the cycle after partial sum 500 is taken. Every run now also holds
+ps_tready to the outstanding rule of the Interface Specification, section 4.3. On the
+RTL of da5a088 both stalls runs fail at once:
+
+::
+
+    BENCH FAIL: ps_tready high with 32 partial sums counted as outstanding, limit 31 (at 12782.219 ns)
+
+With the bench of ef46ba5, which lacks the rule check and had the stall as a run of its
+own, and +keep_going, the same RTL took partial sums until 44 were outstanding. The
+stalls part with random px_tready lows fails on the rule too, on partial sum 32 of its
+first stall.
+
+The stall was first added as a thirteenth run, latency, in ef46ba5. Sign-off's design
+check takes at most 12 bench runs and failed on it (fail bench/runs: 13 runs), so
+8807f43 folds it into the stalls runs with the same checks.
+
+The mend counts outstanding partial sums in the accumulator, up at the registered
+partial-sum handshake and down one cycle after each pixel handshake, and raises
+ps_tready only while the count, plus one for the registered handshake and one if
+ps_tready is high, is below 32 (Monetite-BP Specification, section 3.4). The free-entry
+count went, since the outstanding count bounds the entries in use to 32 of 40. The
+figures of the bench's runs on the RTL before and after are listed below.
+
+==============================================  ===============  ==============
+Figure                                          RTL of da5a088   RTL of ef46ba5
+==============================================  ===============  ==============
+Outstanding partial sums in the stall           44 at most       32 at most
+Latency after the stall                         39 to 42         29
+Runs stalls +seed=1 and +seed=2                 fail             pass
+Workload latency and cycles                     27, 32,794       27, 32,794
+==============================================  ===============  ==============
+
+The 39 to 42 cycles before the mend are the figures of the fault's report. The bench
+stops at the rule check before it reaches its own latency check, so it did not measure
+them. The runs after the mend, all 12 of design.json, were Verilator runs on the RTL
+outside ``make``, with the bench of 8807f43.
+
+2. Peak power stimulus
+======================
+
+The workload case's views were filtered projections of a disk phantom, peak 2^22 with
+noise of 2^12. Neighbouring bins differed in sign at 3.2% of bins and in 8.5 of 32 bits
+on average, so the SRAM read data, the capture registers, the bin mux, the interpolator,
+the multiply, the loader's write bus and the port registers saw about half of the data
+activity of samples of random sign. The case's samples are now random over the whole
+32-bit range (model/make_cases.py). The figures of the views are listed below.
+
+=================================  ================  =============================
+Figure                             Phantom views     Random samples (ef46ba5)
+=================================  ================  =============================
+Neighbouring bins of other sign    3.2%              51.3%
+Bits that differ, of 32            8.5               16.07
+Largest magnitude                  4,200,765         full range
+Saturated pixels, pass 0 and 1     none              270 + 246 and 961 + 1,083
+=================================  ================  =============================
+
+The window stays (views 4 to 7 loading while every engine is busy, 9,829.83 to
+17,134 ns for the top, 9,829.83 to 11,650.5 ns for the engine).
+
+3. Clean make signoff of ef46ba5
+================================
+
+The mend changes the top's RTL, so both levels were built again by ``make signoff`` from
+a fresh clone of ef46ba5, with empty build and home folders, started at 11:37. The
+engine's RTL is unchanged and its flow gave the database of c3b0fed again (setup
++0.037 ns, hold +0.025 ns, 53.4%, 1,057.7 pF of decap). Its sign-off passed 31 checks
+and failed record alone:
+
+::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail power_mw: 45.822, recorded as 42.415 (within 0.848)
+    SIGNOFF FAIL bp_view_engine (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+``signoff run --record`` on that build (a74c8f0, with the bench of 8807f43) said SIGNOFF
+PASS (31 checks) and changed power_mw alone in runs/signoff.csv. make skips the own
+check current-density after a failed sign-off, so it was run by hand on that run's
+supply analysis and passed 20 of 20. The engine's figures before and after the new
+stimulus are listed below.
+
+==============================  =======================  =======================
+Engine figure                   Phantom views (c3b0fed)  Random samples (ef46ba5)
+==============================  =======================  =======================
+Power at the ve0_load window    42.42 mW                 45.82 mW
+IR drop at peak, worst rail     0.111%                   0.112% (VDD)
+IR drop at 1.25 x peak          0.139%                   0.140% (VDD)
+Highest current density         51.1%                    52.2% (Metal1 cell pin)
+Highest rail                    not recorded             43.2% (Metal1, VDD)
+Highest via, judged per via     not recorded             5.73% (Via4, VSS, 7 cuts)
+==============================  =======================  =======================
+
+The engine's maps in runs/pictures were drawn again from that check.
+
+The top's flow took 7,888 s in detailed routing, against 2,217 s for c3b0fed. After
+the first route 27 nets broke the antenna rules, and the first round of repair left
+one, clknet_leaf_13_clk, at the input of sram_lead10954 (an sg13g2_buf_4 of the SRAM
+clock lead):
+
+::
+
+    Pin:   sram_lead10954/A (sg13g2_buf_4)
+      Layer: Metal4
+        Cumulative area ratio:  254.56
+        Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Rounds one to four each placed one diode and routed the whole top again in about 11
+minutes, and each left the same ratio. The fifth and last round that the stage allows
+cleared it (drc_markers 0 antenna_rounds 5). The required ratio stayed at 200, the value
+without diffusion, so the diodes of rounds one to four did not count at that pin; the
+cause was not found. Global route and the routed top before the ECO read the flow's
+setup slack at -0.230 and -0.203 ns at slow. The top's ECO, trunk step, final stage
+and sign-off had not ended when this record was written, so no top figure of ef46ba5
+is given here.
