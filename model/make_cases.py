@@ -199,13 +199,17 @@ def case_workload():
                 config, table, views, partial_sums)
 
 
-def case_small():
-    stream = Stream(1002)
-    config, table = random_geometry(stream, 32, 4)
+def random_case(name, description, seed, image_size):
+    """Four views of random samples on a random geometry in range."""
+    stream = Stream(seed)
+    config, table = random_geometry(stream, image_size, 4)
     views = [random_view(stream, -(1 << 27), 1 << 27) for _ in table]
     partial_sums = [stream.integer(-(1 << 29), 1 << 29) for _ in range(config.pixel_count)]
-    return Case("small", "random geometry in range, random samples",
-                config, table, views, partial_sums)
+    return Case(name, description, config, table, views, partial_sums)
+
+
+def case_small():
+    return random_case("small", "random geometry in range, random samples", 1002, 32)
 
 
 def case_large():
@@ -256,12 +260,7 @@ def case_saturation():
 
 
 def case_latency():
-    stream = Stream(1006)
-    config, table = random_geometry(stream, 64, 4)
-    views = [random_view(stream, -(1 << 27), 1 << 27) for _ in table]
-    partial_sums = [stream.integer(-(1 << 29), 1 << 29) for _ in range(config.pixel_count)]
-    return Case("latency", "random geometry in range, pixel stall mid-pass",
-                config, table, views, partial_sums)
+    return random_case("latency", "random geometry in range, pixel stall mid-pass", 1006, 64)
 
 
 CASES = [case_workload, case_small, case_large, case_range, case_saturation, case_latency]
@@ -445,10 +444,10 @@ The workload case is the sustained run (two passes of a 128 x 128 image).
 Its samples are random over the whole 32-bit range, so neighbouring bins
 differ in sign at half of the bins and in 16 of 32 bits on average, as
 random words do, and about 3% of the pixels of pass 0 and 12% of pass 1
-saturate. The large case's
-views are fan-beam projections of a disk phantom, ramp filtered, with noise.
-In the large case the bench feeds 0 as the partial sum of every pixel
-after the first 1,024 and checks only those first 1,024 pixels. The range
+saturate. The large case's views are fan-beam projections of a disk
+phantom, ramp filtered, with noise. In the large case the bench feeds 0 as
+the partial sum of every pixel after the first 1,024 and checks only those
+first 1,024 pixels. The range
 case has pixels with u outside [0.5, 1), which raise the range event, and
 pixels whose bin lies outside 0 to 510, which contribute 0 without an event.
 The saturation case saturates pixels at both limits. The latency case is
