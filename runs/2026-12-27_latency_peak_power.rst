@@ -125,6 +125,26 @@ minutes, and each left the same ratio. The fifth and last round that the stage a
 cleared it (drc_markers 0 antenna_rounds 5). The required ratio stayed at 200, the value
 without diffusion, so the diodes of rounds one to four did not count at that pin; the
 cause was not found. Global route and the routed top before the ECO read the flow's
-setup slack at -0.230 and -0.203 ns at slow. The top's ECO, trunk step, final stage
-and sign-off had not ended when this record was written, so no top figure of ef46ba5
-is given here.
+setup slack at -0.230 and -0.203 ns at slow. The ECO stage took 2,155 s and ended with
+no marker after one antenna round.
+
+The top's trunk step, final stage and sign-off had not ended when this record was
+written. To measure the top's power and IR drop with the new stimulus, sign-off's power
+and ir checks alone were run on the ECO stage's database (11_eco.odb), through a copy of
+signoff/monetite_bp.toml outside the repository that names that database. The trunk
+step and the final stage that follow change the clock trunks' wires and the fill, so
+these figures are estimates for the final top. They are listed below.
+
+==============================  =======================  ===============================
+Top figure                      Final top of c3b0fed     ECO database of ef46ba5
+==============================  =======================  ===============================
+Power at the peak window        207.25 mW                223.27 mW (39.99 mW own cells,
+                                                         4 x 45.82 mW engines)
+IR drop at peak, VDD            0.480% (5.76 mV)         0.55% (6.60 mV)
+IR drop at peak, VSS            0.504% (6.05 mV)         0.54% (6.47 mV)
+Worst IR drop at 1.25 x peak    0.630%                   0.69% (8.25 mV), limit 1.375%
+==============================  =======================  ===============================
+
+The own check current-density could not judge that run, because it reads the window
+from the run's bench figures and the run had no bench check. The top's current density
+with the new stimulus is therefore not measured.
