@@ -140,9 +140,8 @@ Top figure                      Final top of c3b0fed     ECO database of ef46ba5
 ==============================  =======================  ===============================
 Power at the peak window        207.25 mW                223.27 mW (39.99 mW own cells,
                                                          4 x 45.82 mW engines)
-IR drop at peak, VDD            0.480% (5.76 mV)         0.55% (6.60 mV)
-IR drop at peak, VSS            0.504% (6.05 mV)         0.54% (6.47 mV)
-Worst IR drop at 1.25 x peak    0.630%                   0.69% (8.25 mV), limit 1.375%
+IR drop at peak, worst rail     0.504%                   0.55% (VDD, 6.60 mV; VSS 6.47 mV)
+IR drop at 1.25 x peak          0.630%                   0.69% (8.25 mV), limit 1.375%
 ==============================  =======================  ===============================
 
 The own check current-density could not judge that run, because it reads the window
