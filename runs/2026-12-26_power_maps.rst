@@ -20,9 +20,10 @@ points (the top's highest rail 68.3%, its worst drop 7.38 mV).
 2. Maps
 =======
 
-The engine's two maps below were drawn again from the clean make signoff of ef46ba5,
-with samples of random sign (runs/2026-12-27_latency_peak_power.rst). The top's maps
-are still those of this run.
+The four maps below were drawn again with samples of random sign
+(runs/2026-12-27_latency_peak_power.rst): the engine's from the clean make signoff of
+ef46ba5, and the top's from that run's ECO database, before its trunk step and final
+stage.
 
 Each map colours every strap, rail and via by its share of the derated limit (log
 scale, blue at 0.1% to red at 100%, white above). They are committed at 480 pixels wide.

@@ -144,6 +144,22 @@ IR drop at peak, worst rail     0.504%                   0.55% (VDD, 6.60 mV; VS
 IR drop at 1.25 x peak          0.630%                   0.69% (8.25 mV), limit 1.375%
 ==============================  =======================  ===============================
 
-The own check current-density could not judge that run, because it reads the window
-from the run's bench figures and the run had no bench check. The top's current density
-with the new stimulus is therefore not measured.
+The own check current-density reads the window from the run's bench figures, so
+sign-off's bench, power and ir checks were then run together on the same database, and
+the check judged that run's supply analysis with a DEF written from the database. It
+passed 24 of 24. Its highest loads are listed below, at 1.25 times peak power.
+
+===========================  ==============================================  ============
+Item                         Place (um)                                      Share
+===========================  ==============================================  ============
+Highest item, VSS            Metal1 cell pin at (1,466.90, 283.80), spine    96.5%
+Highest item, VDD            Metal1 cell pin at (2,452.87, 892.08), hub      59.6%
+Highest rail                 Metal1 VDD rail at (1,476.75, 287.28), spine    58.3%
+Highest via                  TopVia2 at (52.8, 2,035), a west tap, 2 cuts    32.7%
+Highest TopMetal2 line       VDD at (39.3, 1,235), a west tap                30.1%
+===========================  ==============================================  ============
+
+The highest item was 70.5% on the final top of c3b0fed with the phantom views. The
+cell pin in the spine now stands at 96.5% of the derated limit, so the margin there is
+small; the final top has not been judged. The top's maps in runs/pictures were drawn
+again from this check on the ECO database.
