@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run record: latency after a pixel stall, and peak power stimulus
-==============================================================
+================================================================
 
 1. Latency after a pixel stall
 ==============================
