@@ -128,8 +128,10 @@ cause was not found. Global route and the routed top before the ECO read the flo
 setup slack at -0.230 and -0.203 ns at slow. The ECO stage took 2,155 s and ended with
 no marker after one antenna round.
 
-The top's trunk step, final stage and sign-off had not ended when this record was
-written. To measure the top's power and IR drop with the new stimulus, sign-off's power
+The top's trunk step then kept the rule, in 849 s (trunk_rule kept, 55 widened nets,
+12 nets routed again around the held trunk wires, no fault). The final stage, sign-off
+and own checks had not ended when this record was written, so the own check
+clock-trunks has not judged that top. To measure the top's power and IR drop with the new stimulus, sign-off's power
 and ir checks alone were run on the ECO stage's database (11_eco.odb), through a copy of
 signoff/monetite_bp.toml outside the repository that names that database. The trunk
 step and the final stage that follow change the clock trunks' wires and the fill, so
