@@ -148,10 +148,10 @@ In shift mode every clock runs at 20 MHz. The chip balances its clk tree to the
 insertion delay of the clk pin given by the Liberty view of the block: the mean clock
 arrival at the block's registers is 3.861 ns at slow, 2.463 ns at typical and 1.709 ns
 at fast, from the views of the make signoff of ff9e70f. The engine's own views give
-1.629, 1.048 and 0.732 ns from its clk pin. In the working build of release 1.1
-(commit c492f99) the engine's views give 1.645, 1.058 and 0.738 ns; the top's views of
-that build were not written, so the chip's clk tree is to be balanced again to the
-release 1.1 views once they are.
+1.629, 1.048 and 0.732 ns from its clk pin. Release 1.1 moves them. Its views, from
+the make signoff of ca1259f on the build of ef46ba5, give 4.343, 2.756 and 1.904 ns at
+the top's clk pin and 1.645, 1.058 and 0.738 ns at the engine's, so the chip's clk tree
+is to be balanced again to the release 1.1 views.
 The I/O budgets of the ports count from the mean clock arrival at the registers inside
 the block. They are given in the Monetite-BP Specification, section 8.1.
 

@@ -24,16 +24,16 @@ monetite_bp,bench_peak_start_ns,9829.83
 monetite_bp,bench_ve0_load_end_ns,11650.5
 monetite_bp,bench_ve0_load_start_ns,9829.83
 monetite_bp,bench_workload_cycles,32794
-monetite_bp,cell_area_um2,503338
+monetite_bp,cell_area_um2,509391
 monetite_bp,core_area_um2,7.3977e+06
 monetite_bp,die_area_um2,7.44412e+06
-monetite_bp,excepted_endpoints,2304
+monetite_bp,excepted_endpoints,2302
 monetite_bp,exceptions,16
-monetite_bp,hold_slack_ns,-0.028625
+monetite_bp,hold_slack_ns,0.033524
 monetite_bp,max_delays_ns,21.42
 monetite_bp,period_ns,7.14
-monetite_bp,power_mw,207.239
-monetite_bp,setup_slack_ns,0.17027
-monetite_bp,synth_cells,11771
-monetite_bp,timed_endpoints,32965
-monetite_bp,wire_length_um,1.89461e+06
+monetite_bp,power_mw,223.275
+monetite_bp,setup_slack_ns,0.091865
+monetite_bp,synth_cells,11845
+monetite_bp,timed_endpoints,32956
+monetite_bp,wire_length_um,1.93677e+06
