@@ -246,14 +246,28 @@ reach that stage.
    * - Clean make signoff of ef46ba5 (mended accumulator, workload samples of random
        sign), engine signoff run --record on that build
      - ef46ba5, a74c8f0
-     - engine GDS, engine-signoff failed record alone (power 45.82 mW), then SIGNOFF
-       PASS (31) with --record; top route reached, ECO running when written
-     - engine +0.037; top at global route -0.230 (flow), before ECO -0.203
+     - both levels to GDS and views; engine-signoff failed record alone (power
+       45.82 mW), then SIGNOFF PASS (31) with --record; top-flow passed in 11,978 s;
+       top-signoff stopped unfinished
+     - engine +0.037; top at global route -0.230 (flow), before ECO -0.203, final
+       +0.092 (func)
      - engine 0; top -4.52 at global route (flow)
-     - engine +0.025
+     - engine +0.025, top +0.034
      - 0 (both levels)
      - 0 (top route after five antenna rounds)
-     - engine 53.4%, top 59.7% at fill
+     - engine 53.4%, top 59.7%
+   * - make signoff of ca1259f on the build of ef46ba5 (no flow stage redone), top
+       signoff run --record on that build
+     - ca1259f, 386189e
+     - engine SIGNOFF PASS (32); top 32 passed and record failed alone, then SIGNOFF
+       PASS (32) with --record; every own check passed (current-density-top by hand);
+       35 steps passed, 2 failed
+     - engine +0.037, top +0.092 (sign-off, all modes); flat +0.037
+     - 0
+     - engine +0.025, top +0.034; flat +0.015
+     - 0
+     - 0
+     - engine 53.36%, top 59.67%
 
 2. Records
 ==========
@@ -287,5 +301,5 @@ The records below give the tool's lines, the diagnosis and what followed.
 * ``2026-12-26_top_port_hold.rst``: the top's port hold against sign-off's per-corner
   reference registers, the trunk rule at u_ve3's pin and the trunk step's antenna round.
 * ``2026-12-27_latency_peak_power.rst``: the latency after a pixel stall, its bench
-  case and mend, the peak-power stimulus of random sign, and the clean make signoff of
-  ef46ba5.
+  case and mend, the peak-power stimulus of random sign, the clean make signoff of
+  ef46ba5 and the sign-off of its final top.
