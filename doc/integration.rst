@@ -12,10 +12,11 @@ edge. Software reaches it over AHB-Lite, and test reaches it through its TAP and
 ports. These notes describe the block as built in release 1.0 (commit ff9e70f). Each
 figure names its source, in most cases the make signoff of ff9e70f from a clean checkout,
 whose databases, netlists and GDS are byte for byte those of the clean build of 34eab3b.
-Release 1.1, which adds spare cells and decap and is not signed off yet, keeps every
-pin, the outline and the supply taps of release 1.0, as sign-off's frozen check shows on
-both levels. What it changes for the chip is its abstract's obstruction (section 2) and
-the clock latencies (section 5).
+Release 1.1 (commit 386189e), which adds spare cells and decap and bounds the latency
+after a pixel stall, keeps every pin, the outline and the supply taps of release 1.0, as
+sign-off's frozen check shows on both levels. What it changes for the chip is its
+abstract's obstruction (section 2), the skid buffer's sizing rule (section 6) and the
+clock latencies (section 5).
 
 
 2. Outline

@@ -199,6 +199,21 @@ pin. ``signoff run --record`` on the same build (386189e) said SIGNOFF PASS with
 checks. The own check current-density-top, run by hand on the sign-off's supply
 analysis, passed 24 of 24 with the figures of the ECO database to the last digit.
 
+``make signoff`` of 386189e was then run in the same checkout, from 19:30, again with
+no flow stage redone. It passed all 37 steps in 2 h 7 min:
+
+::
+
+    PASS engine-signoff (2239 s, log build/signoff_steps/engine-signoff.log)
+    SIGNOFF PASS bp_view_engine: 32 passed; not applicable: rebuilt, levels
+    PASS top-signoff (2975 s, log build/signoff_steps/top-signoff.log)
+    SIGNOFF PASS monetite_bp: 33 passed; not applicable: rebuilt
+    PASS current-density-top (78 s, log build/signoff_steps/current-density-top.log)
+    37 passed, 0 failed
+
+``signoff run --release`` on the same build, from the tree of 386189e, said SIGNOFF PASS
+on the engine (32 checks) and on the top (33 checks).
+
 The top's figures before and after the mend are listed below, from sign-off's report,
 the own checks and the hand-off views.
 

@@ -257,11 +257,13 @@ reach that stage.
      - 0 (top route after five antenna rounds)
      - engine 53.4%, top 59.7%
    * - make signoff of ca1259f on the build of ef46ba5 (no flow stage redone), top
-       signoff run --record on that build
+       signoff run --record on that build, make signoff of 386189e on that build
      - ca1259f, 386189e
      - engine SIGNOFF PASS (32); top 32 passed and record failed alone, then SIGNOFF
        PASS (32) with --record; every own check passed (current-density-top by hand);
-       35 steps passed, 2 failed
+       35 steps passed, 2 failed; then make signoff of 386189e on the same build, 37
+       of 37 steps passed (engine SIGNOFF PASS 32, top SIGNOFF PASS 33), and signoff
+       run --release SIGNOFF PASS on both levels
      - engine +0.037, top +0.092 (sign-off, all modes); flat +0.037
      - 0
      - engine +0.025, top +0.034; flat +0.015
