@@ -227,7 +227,7 @@ IR drop at peak / 1.25 x peak       0.504 / 0.630%           0.550 / 0.687% (VDD
 Highest current density             70.5%                    96.5% (Metal1 VSS cell pin)
 Highest rail                        not recorded             58.3% (Metal1, VDD)
 Clock slew at typical               not recorded             147.48 ps (limit 150)
-Flat timing, hold at fast          +0.028 ns                +0.015 ns
+Flat timing, hold at fast           +0.028 ns                +0.015 ns
 Own check clock-trunks              24 of 44 items fail      56 of 56 passed
 Utilization                         59.59%                   59.67%
 View latency, slow / typ / fast     3.789 / 2.414 / 1.672    4.343 / 2.756 / 1.904 ns
