@@ -236,8 +236,8 @@ View latency, slow / typ / fast     3.789 / 2.414 / 1.672    4.343 / 2.756 / 1.9
 The cell pin at 96.5% lies on the row rail at y = 283.5 um in the spine, under
 u_accumulator.output_entry[1][18]_reg (sg13g2_sdfrbpq_1) and its neighbour, where the
 rail's current passes a 0.26 um pin shape. The clock slew's highest pin is
-u_sequencer.position[1][31]_reg/CLK. Flat timing's worst setup path, +0.037 ns, is inside u_ve0
-(geometry_center[19] to u_coord.bin[8]) and its worst hold path is vs_tdata[58] into
-u_loader.vw_data[58]_reg at fast. The views' register latency rose by 0.55 ns at slow
+u_sequencer.position[1][31]_reg/CLK. Flat timing's worst setup path, +0.037 ns, is
+inside u_ve0 (geometry_center[19] to u_coord.bin[8]) and its worst hold path is
+vs_tdata[58] into u_loader.vw_data[58]_reg at fast. The views' register latency rose by 0.55 ns at slow
 against c3b0fed, whose trunk step was dropped; the cause was not read. The engine's
 figures equal those of section 3.
