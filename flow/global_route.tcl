@@ -11,13 +11,19 @@ set_routing
 set_dont_use $kit_dont_use
 
 # ------------------------------------------------------------------------------
-# Block pin diodes
+# Port and block pin diodes
 # ------------------------------------------------------------------------------
 
-# A hardened block's abstract states no antenna values, so the checks see no
-# gate behind its inputs and no wire behind its outputs. A diode goes beside
-# each input of each block and beside each gate that a block drives. The
-# SRAMs' views state their own values.
+# The routed check sees neither the wire that a parent routes to this level's
+# inputs, nor the gates and wires inside a hardened block, whose abstract
+# states no antenna values. A diode therefore goes beside each gate that an
+# input port drives, beside each input of each block and beside each gate
+# that a block drives. Beside the gate, the diode is joined to it on the
+# lowest metal, which is the layer that counts.
+#
+# An SRAM input's own wire takes up to 70 of the 200 ratio (its view's
+# ANTENNAMAXAREACAR), so each SRAM input gets a diode at its pin as well.
+# The SRAMs' outputs state their drivers' diffusion.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -32,10 +38,33 @@ proc place_diode {net x y} {
   incr diode_count
 }
 
-foreach inst [$block getInsts] {
-  if {![$inst isBlock] || [[$inst getMaster] getName] eq $kit_sram_cell} {
+# Beside each cell input on the net
+proc place_gate_diodes {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[$load getInst] isBlock]} {
+      lassign [[$load getInst] getLocation] x y
+      place_diode $net $x $y
+    }
+  }
+}
+
+# Input ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"
+      || [lsearch {POWER GROUND} [$bterm getSigType]] >= 0} {
     continue
   }
+  place_gate_diodes $net
+}
+set port_diode_count $diode_count
+
+# Blocks and SRAMs
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set sram [expr {[[$inst getMaster] getName] eq $kit_sram_cell}]
   set outline [$inst getBBox]
   set gap [expr {2 * $dbu}]
   foreach iterm [$inst getITerms] {
@@ -59,17 +88,12 @@ foreach inst [$block getInsts] {
         north { set y [expr {[$outline yMax] + $gap}] }
       }
       place_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[$load getInst] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          place_diode $net $x $y
-        }
-      }
+    } elseif {[$iterm isOutputSignal] && !$sram} {
+      place_gate_diodes $net
     }
   }
 }
-puts "STAGE 8_grt block_pin_diodes $diode_count"
+puts "STAGE 8_grt port_diodes $port_diode_count block_pin_diodes [expr {$diode_count - $port_diode_count}]"
 if {$diode_count > 0} {
   detailed_placement
   check_placement -verbose
