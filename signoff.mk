@@ -22,10 +22,11 @@ SIGNOFF_STEPS := engine-flow \
                  spares-engine spares-top \
                  current-density-engine current-density-top \
                  topmetal2-spacing-engine topmetal2-spacing-top \
+                 antenna-gds-engine antenna-gds-top \
                  guide-detours-top mbist-engine mbist-top \
                  scan-flush-faults four-state-faults flat-timing-faults clock-trunks-faults \
                  clock-slew-faults layout-faults spares-faults current-density-faults topmetal2-spacing-faults \
-                 guide-detours-faults mbist-faults \
+                 antenna-gds-faults guide-detours-faults mbist-faults \
                  handoff
 
 SIGNOFF_NEEDS := engine-signoff:engine-flow \
@@ -33,6 +34,8 @@ SIGNOFF_NEEDS := engine-signoff:engine-flow \
                  top-signoff:top-flow \
                  current-density-engine:engine-signoff \
                  current-density-top:top-signoff \
+                 antenna-gds-engine:engine-flow \
+                 antenna-gds-top:top-flow \
                  handoff:top-flow
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
