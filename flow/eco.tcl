@@ -154,6 +154,58 @@ proc delay_port_registers {pins target} {
 set early [early_port_registers $port_skew_limit]
 
 # ------------------------------------------------------------------------------
+# Clock pins far down a leaf net
+# ------------------------------------------------------------------------------
+
+# The tree builder can join a lone register to a leaf cluster far away. On
+# the top of 189da52 spare_029_flop sat 570 um from its leaf buffer, on a net
+# of 826 um, and its clock pin saw 212 ps of slew at slow and 153 ps at
+# typical, where sign-off's limit is 150 ps. A register clock pin over
+# 0.20 ns at slow (about 145 ps at typical, by that pin's ratio) gets a
+# buffer halfway between it and its net's driver.
+set clock_pin_slew_limit 0.20
+
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"
+        && [get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  puts [format "STAGE 11_eco     clock_pins_over_%.2f_ns %d" $limit [llength $pins]]
+  return $pins
+}
+
+proc buffer_clock_pins {pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts "STAGE 11_eco     clock_pin [get_full_name $pin] left, no cell drives its net"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    puts [format "STAGE 11_eco     clock_pin %s slew_ns %.3f repeater_at %.1f %.1f" \
+      [get_full_name $pin] [get_property $pin slew_max] {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -buffer_name clock_repeater -location $location
+  }
+}
+
+set slow_clocks [slow_clock_pins $clock_pin_slew_limit]
+
+# ------------------------------------------------------------------------------
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
@@ -168,7 +220,7 @@ set slew_margin  20
 set cap_margin   10
 set changed_nets 0
 
-if {$misses || [llength $early] > 0} {
+if {$misses || [llength $early] > 0 || [llength $slow_clocks] > 0} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -181,6 +233,9 @@ if {$misses || [llength $early] > 0} {
   }
   if {[llength $early] > 0} {
     delay_port_registers $early $port_skew_target
+  }
+  if {[llength $slow_clocks] > 0} {
+    buffer_clock_pins $slow_clocks
   }
 
   # Only new and resized cells move. Legalizing them freely moved neighbours,
