@@ -81,6 +81,12 @@ west edge and on the vertical edge of the notch use Metal3. The
 view stream pins sit close to the inner corner, where the filter engine abuts the notch,
 so that its 2.9 ns budget holds.
 
+Every input pin of both levels drives gates that each have an antenna diode
+(sg13g2_antennanp, 2.0 um2 of diffusion) placed beside them, and each SRAM input has one
+at its pin. The parent's wire to an input therefore reaches a protected gate. The LEF
+abstracts state no antenna values, so a parent's own antenna check does not see these
+gates, nor the wire behind the pins.
+
 
 4. Supply
 =========

@@ -270,6 +270,19 @@ reach that stage.
      - 0
      - 0
      - engine 53.36%, top 59.67%
+   * - Build from an empty folder with the port and SRAM diodes, sign-off with
+       --record on both levels; top again after the ECO's clock repeater; make
+       signoff on that build
+     - 189da52, 21f8ae9
+     - GDS; engine SIGNOFF PASS (31); top of 189da52 failed clocks alone (153.45 ps),
+       top of 21f8ae9 SIGNOFF PASS (32); make signoff SIGNOFF PASS on both levels (32,
+       33), layout-engine failed on utilization
+     - engine +0.017, top +0.162 (sign-off, all modes); flat +0.143
+     - 0
+     - engine +0.001, top +0.031; flat +0.003
+     - 0 (both levels)
+     - 0 (top route after three antenna rounds)
+     - engine 53.81%, top 59.62%
 
 2. Records
 ==========
@@ -305,3 +318,5 @@ The records below give the tool's lines, the diagnosis and what followed.
 * ``2026-12-27_latency_peak_power.rst``: the latency after a pixel stall, its bench
   case and mend, the peak-power stimulus of random sign, the clean make signoff of
   ef46ba5 and the sign-off of its final top.
+* ``2026-12-28_gds_antennas.rst``: antenna ratios across the hierarchy, the port and
+  SRAM diodes, the own check antenna-gds, and the clock repeater of the ECO.
