@@ -167,10 +167,9 @@ of the real engine, which fail on the engine's utilization (section 4).
 
 * ``make signoff`` of 21f8ae9 on the same build (no flow stage redone) gave SIGNOFF
   PASS on the engine (32 checks) and on the top (33 checks) with the record compared,
-  and failed layout-engine as above. Its later steps (antenna-gds, guide detours,
-  memory BIST, the fault runners and hand-off) had not ended when this record was
-  written. They were run one by one on the same build and passed, but the layout fault
-  runner, and the hand-off was not run. ``signoff run --release`` was not run.
+  and ended with 38 of 40 steps passed. layout-engine and layout-faults failed on the
+  engine's utilization as above, and antenna-gds passed on both levels (311 s and
+  1,002 s). ``signoff run --release`` was not run.
 * Which of the four SRAM address nets carries the standing ratio of 214.4, and why its
   diode joins on Metal4, was not found.
 * The engine's hold slack at fast is +0.001 ns and its setup slack +0.017 ns, both on
