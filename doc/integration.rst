@@ -83,7 +83,9 @@ so that its 2.9 ns budget holds.
 
 Every input pin of both levels drives gates that each have an antenna diode
 (sg13g2_antennanp, 2.0 um2 of diffusion) placed beside them, and each SRAM input has one
-at its pin. The parent's wire to an input therefore reaches a protected gate. The LEF
+at its pin. A diode beside its gate is usually joined to it on the lowest layers, so the
+parent's wire to an input reaches a protected gate. The router does not guarantee that
+join, and one SRAM address net of the engine has its diode joined only on Metal4. The LEF
 abstracts state no antenna values, so a parent's own antenna check does not see these
 gates, nor the wire behind the pins.
 

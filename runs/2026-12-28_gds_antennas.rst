@@ -34,8 +34,10 @@ diodes on these three nets was not read.
 Global route (flow/global_route.tcl) now places an sg13g2_antennanp beside every gate
 that an input port of the level drives, and one just outside the edge at every SRAM
 input, besides the diodes at the engines' pins and at the gates that an engine drives.
-A diode beside the gate is joined to it by the lowest metal that the router uses there,
-so a parent's wire to the port reaches a protected gate whatever its route. An SRAM
+A diode beside the gate is usually joined to it on the lowest layers, where it protects
+the gate whatever the parent's route. The router is not bound to do so, and the SRAM
+net of section 4 shows a diode joined only on Metal4, so the own check of section 3
+judges the result. An SRAM
 input's own wire takes up to 70 of the 200 ratio in the macro's view
 (ANTENNAMAXAREACAR), which the routed check does not count.
 
