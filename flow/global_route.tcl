@@ -18,8 +18,8 @@ set_dont_use $kit_dont_use
 # inputs, nor the gates and wires inside a hardened block, whose abstract
 # states no antenna values. A diode therefore goes beside each gate that an
 # input port drives, beside each input of each block and beside each gate
-# that a block drives. Beside the gate, the diode is joined to it on the
-# lowest metal, which is the layer that counts.
+# that a block drives. The router may still join a diode to its gate on an
+# upper layer only, so the GDS is checked flat as well (scripts/antenna_gds).
 #
 # An SRAM input's own wire takes up to 70 of the 200 ratio (its view's
 # ANTENNAMAXAREACAR), so each SRAM input gets a diode at its pin as well.

@@ -19,9 +19,10 @@ set block_chains  {}
 # Hardened blocks whose clock trunks take the double rule
 set trunk_blocks {}
 
-# Clock tree buffers
+# Clock tree buffers. A leaf drives 8 registers at most, which sg13g2_buf_8
+# does within the slew limit.
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers     {sg13g2_buf_16}
+set clock_buffers     {sg13g2_buf_4 sg13g2_buf_8}
 
 # ------------------------------------------------------------------------------
 # Routing
