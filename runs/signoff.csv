@@ -5,19 +5,19 @@ bp_view_engine,bench_peak_start_ns,9829.83
 bp_view_engine,bench_ve0_load_end_ns,11650.5
 bp_view_engine,bench_ve0_load_start_ns,9829.83
 bp_view_engine,bench_workload_cycles,32794
-bp_view_engine,cell_area_um2,304961
+bp_view_engine,cell_area_um2,298768
 bp_view_engine,core_area_um2,934697
 bp_view_engine,die_area_um2,951408
 bp_view_engine,excepted_endpoints,150
 bp_view_engine,exceptions,4
-bp_view_engine,hold_slack_ns,0.000713
+bp_view_engine,hold_slack_ns,0.034468
 bp_view_engine,max_delays_ns,2.856
 bp_view_engine,period_ns,7.14
-bp_view_engine,power_mw,45.8312
-bp_view_engine,setup_slack_ns,0.017431
+bp_view_engine,power_mw,42.5131
+bp_view_engine,setup_slack_ns,0.292044
 bp_view_engine,synth_cells,17923
 bp_view_engine,timed_endpoints,10848
-bp_view_engine,wire_length_um,869810
+bp_view_engine,wire_length_um,867344
 monetite_bp,bench_latency_cycles,27
 monetite_bp,bench_peak_end_ns,17134
 monetite_bp,bench_peak_start_ns,9829.83
