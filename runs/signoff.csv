@@ -24,16 +24,16 @@ monetite_bp,bench_peak_start_ns,9829.83
 monetite_bp,bench_ve0_load_end_ns,11650.5
 monetite_bp,bench_ve0_load_start_ns,9829.83
 monetite_bp,bench_workload_cycles,32794
-monetite_bp,cell_area_um2,505996
+monetite_bp,cell_area_um2,509135
 monetite_bp,core_area_um2,7.3977e+06
 monetite_bp,die_area_um2,7.44412e+06
-monetite_bp,excepted_endpoints,2308
+monetite_bp,excepted_endpoints,2310
 monetite_bp,exceptions,16
-monetite_bp,hold_slack_ns,0.031079
+monetite_bp,hold_slack_ns,0.021061
 monetite_bp,max_delays_ns,21.42
 monetite_bp,period_ns,7.14
-monetite_bp,power_mw,222.458
-monetite_bp,setup_slack_ns,0.162286
+monetite_bp,power_mw,209.406
+monetite_bp,setup_slack_ns,0.200574
 monetite_bp,synth_cells,11845
-monetite_bp,timed_endpoints,32959
-monetite_bp,wire_length_um,1.9271e+06
+monetite_bp,timed_endpoints,32960
+monetite_bp,wire_length_um,1.94522e+06
