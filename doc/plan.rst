@@ -606,8 +606,8 @@ coordinate and weight need a column of about 420 um. The height holds two SRAM r
 
 The outline was then resized from the engine's own runs, because the first synthesis
 counted 17,951 cells against the 16,000 estimated and the cells per um2 differ from the
-estimate. The routed engine is 1,264.80 x 752.22 um (951,408 um2) at 52.97% utilization
-as sign-off counts it, in the make signoff of ff9e70f. The east column, from the SRAM
+estimate. The routed engine is 1,264.80 x 752.22 um (951,408 um2) at 53.14% utilization
+as sign-off counts it, in the build of 01614af. The east column, from the SRAM
 pair's east side at x 878.08 to the east edge, is 386.72 um wide and holds the front end
 at the placement density.
 

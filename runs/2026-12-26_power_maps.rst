@@ -20,10 +20,8 @@ points (the top's highest rail 68.3%, its worst drop 7.38 mV).
 2. Maps
 =======
 
-The four maps below were drawn again from the build with the antenna diodes at the
-input ports and SRAM inputs (runs/2026-12-28_gds_antennas.rst): the engine's from the
-build of 189da52 and the top's from the build of 21f8ae9, both with samples of random
-sign. The tables of sections 3 and 4 stay those of 34eab3b with the phantom views; the
+The four maps below were drawn again from the build of 01614af
+(runs/2026-12-28_engine_utilization.rst), with samples of random sign. The tables of sections 3 and 4 stay those of 34eab3b with the phantom views; the
 figures of the later builds are in those records.
 
 Each map colours every strap, rail and via by its share of the derated limit (log

@@ -283,6 +283,19 @@ reach that stage.
      - 0 (both levels)
      - 0 (top route after three antenna rounds)
      - engine 53.81%, top 59.62%
+   * - Clean make signoff of 01614af (engine tree of sg13g2_buf_4 and _8 below the root),
+       signoff run --record on that build, make signoff of 3349b35 on the same build
+     - 01614af, 3349b35
+     - GDS; clean run: sign-off failed the record alone on both levels and
+       flat-timing-top failed; --record SIGNOFF PASS on the engine (31) and top (32);
+       make signoff of 3349b35 SIGNOFF PASS on both levels (32, 33), 39 of 40 steps,
+       flat-timing-top failed
+     - engine +0.292, top +0.201 (sign-off, all modes); flat +0.201
+     - 0
+     - engine +0.034, top +0.021; flat -0.017 (vs_tlast)
+     - 0 (both levels)
+     - 0 (top route after two antenna rounds)
+     - engine 53.14%, top 59.66%
 
 2. Records
 ==========
@@ -320,3 +333,6 @@ The records below give the tool's lines, the diagnosis and what followed.
   ef46ba5 and the sign-off of its final top.
 * ``2026-12-28_gds_antennas.rst``: antenna ratios across the hierarchy, the port and
   SRAM diodes, the own check antenna-gds, and the clock repeater of the ECO.
+* ``2026-12-28_engine_utilization.rst``: the engine's utilization with the diodes, its
+  clock tree buffers, the clean make signoff of 01614af and the top's flat hold at
+  vs_tlast.
