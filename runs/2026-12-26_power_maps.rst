@@ -21,8 +21,9 @@ points (the top's highest rail 68.3%, its worst drop 7.38 mV).
 =======
 
 The four maps below were drawn again from the build of 01614af
-(runs/2026-12-28_engine_utilization.rst), with samples of random sign. The tables of sections 3 and 4 stay those of 34eab3b with the phantom views; the
-figures of the later builds are in those records.
+(runs/2026-12-28_engine_utilization.rst), with samples of random sign. The tables of
+sections 3 and 4 stay those of 34eab3b with the phantom views; the figures of the later
+builds are in those records.
 
 Each map colours every strap, rail and via by its share of the derated limit (log
 scale, blue at 0.1% to red at 100%, white above). They are committed at 480 pixels wide.
